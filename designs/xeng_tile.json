@@ -56,7 +56,8 @@
       "+test=sweep +seed=8",
       "+test=restart +seed=9",
       "+test=config +seed=10",
-      "+test=frame +seed=11"
+      "+test=frame +seed=11",
+      "+test=stop_idle +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

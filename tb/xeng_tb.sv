@@ -141,6 +141,11 @@ module xeng_tb;
   int misplace_request = 0;
   longint last_pass_sent = -1000;
 
+  // Next pass start aimed at a cycle from the start of an AHB transfer
+  bit pass_aim = 0;
+  int pass_aim_offset = 0;
+  longint pass_aim_sent = -1;
+
   // Core start and stop as the bench expects them
   bit armed = 0;
   longint start_ok_cycle = 0;
@@ -193,6 +198,7 @@ module xeng_tb;
   logic [31:0] seq_rdata [8];
   longint seq_done [8];
   longint seq_done_hcycle [8];
+  longint seq_start_cycle = -1;
   bit ahb_go = 0;
   int ahb_count = 0;
   bit hready_edge = 1;
@@ -415,6 +421,12 @@ module xeng_tb;
         if (stream_word == 0 && hold_pass) begin
           valid = 0;
         end
+
+        // Delay the aimed pass start to its cycle
+        if (pass_aim && seq_start_cycle >= 0
+            && cycle + 1 + (PASS_WORDS - stream_word) % PASS_WORDS < seq_start_cycle + pass_aim_offset) begin
+          valid = 0;
+        end
         if (valid) begin
           data = rng_data.sample_word();
           pass = stream_word == 0;
@@ -430,6 +442,10 @@ module xeng_tb;
             on_frame_inject(cycle + 1);
           end
           stream_word = (stream_word + 1) % PASS_WORDS;
+          if (pass_aim && stream_word == 1) begin
+            pass_aim = 0;
+            pass_aim_sent = cycle + 1;
+          end
         end else begin
           pass = rng_stream.below(2) == 0;
           data = rng_stream.sample_word();
@@ -565,6 +581,7 @@ module xeng_tb;
       if ($realtime != hclk_fall_time) begin
         @(negedge hclk);
       end
+      seq_start_cycle = cycle;
       for (int n = 0; n <= ahb_count; n++) begin
         if (n > 0) begin
           ahb_hwdata = seq_write[n-1] ? seq_wdata[n-1] : 32'(rng_bus.next());
@@ -1292,6 +1309,38 @@ module xeng_tb;
     expect_l1_count(1, 40 * hclk_ratio);
   endtask
 
+  // Stop the core with the pass start that ends its first integration at a set cycle from the completion
+  // of the stop write, with words before and after it. If the core takes that pass start, the dump must
+  // leave before RUNNING falls (Interface, Stop and idle).
+  task automatic stop_at_pass_start(int offset);
+    int dumps;
+    int aim;
+    longint write_done;
+    enable_core();
+    stream_mode = STREAM_FULL;
+    restart_stream(start_ok_cycle > cycle + 1 ? start_ok_cycle : cycle + 1);
+    wait_running(3000);
+    wait_session_passes(model.l1_len, 6000);
+
+    // Start the write a little early and let the stream wait for the aimed cycle
+    aim = 2 * hclk_ratio + offset;
+    while (PASS_WORDS - stream_word > aim - 2) begin
+      @(negedge clk);
+    end
+    dumps = model.l1_dumps_total;
+    seq_start_cycle = -1;
+    pass_aim_offset = aim;
+    pass_aim = 1;
+    ahb_write(ADDR_CTRL, ctrl_value(0));
+    write_done = seq_done[0];
+    while (pass_aim) begin
+      @(negedge clk);
+    end
+    wait_idle(20000);
+    $display("[bench] pass start %0d cycles after the stop write: %s", pass_aim_sent - write_done,
+             model.l1_dumps_total > dumps ? "taken, dump left" : "ignored");
+  endtask
+
   task automatic run_restart();
     configure(5, 1, 1, 1);
     strict_mode = 1;
@@ -1323,6 +1372,12 @@ module xeng_tb;
     enable_core();
     wait_dumps(3, 0, 14000);
     stop_core(20000);
+
+    // Stop with the pass start at each cycle of the stop window
+    for (int offset = -2; offset <= STOP_DELAY + 4; offset++) begin
+      stop_at_pass_start(offset);
+    end
+    $display("[bench] stop swept over the pass start that ends an integration");
   endtask
 
   // Wait for a point in a pass with room before the next pass start
@@ -1493,6 +1548,38 @@ module xeng_tb;
     stop_core(20000);
   endtask
 
+  // Stop the core with the samples stopped and nothing under way in the tiles, then start again
+  task automatic stop_with_idle_tiles(string where);
+    wait_mid_pass(300);
+    stream_mode = STREAM_OFF;
+    wait_clk(100);
+    $display("[bench] stop %s, samples stopped at word %0d of pass %0d", where, stream_word,
+             model.pass_start.size() - 1);
+    stop_core(20000);
+    stream_mode = STREAM_FULL;
+    restart_stream(cycle + 1);
+    enable_core();
+  endtask
+
+  // A restart begins fresh integrations, so no level-1 word may leave before the first one ends
+  // (Interface, Stop and idle)
+  task automatic run_stop_idle();
+    configure(5, 1, 1, 1);
+    strict_mode = 1;
+    stream_mode = STREAM_FULL;
+    enable_core();
+
+    // Stop in the first integration
+    wait_session_passes(2, 6000);
+    stop_with_idle_tiles("in the first integration");
+    wait_dumps(1, 0, 14000);
+
+    // Stop after a dump has left
+    stop_with_idle_tiles("after a dump");
+    wait_dumps(2, 0, 14000);
+    stop_core(20000);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1517,9 +1604,10 @@ module xeng_tb;
       "l3": watchdog_cycles = 110000;
       "resets": watchdog_cycles = 120000;
       "sweep": watchdog_cycles = 150000;
-      "restart": watchdog_cycles = 60000;
+      "restart": watchdog_cycles = 220000;
       "config": watchdog_cycles = 80000;
       "frame": watchdog_cycles = 60000;
+      "stop_idle": watchdog_cycles = 40000;
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1546,6 +1634,7 @@ module xeng_tb;
       "restart": run_restart();
       "config": run_config();
       "frame": run_frame();
+      "stop_idle": run_stop_idle();
       default: begin
       end
     endcase

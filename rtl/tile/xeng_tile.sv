@@ -28,6 +28,7 @@ module xeng_tile
 
   logic                                   reset_q;
   logic                                   run_q;
+  logic                                   stop_q;
   logic                                   busy_q;
   logic                                   busy;
   logic                                   gated_clk;
@@ -67,9 +68,11 @@ module xeng_tile
   always_ff @(posedge clk) begin
     if (reset_q) begin
       run_q  <= 1'b0;
+      stop_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
       run_q  <= run;
+      stop_q <= run_q & !run;
       busy_q <= busy;
     end
   end
@@ -78,9 +81,11 @@ module xeng_tile
   assign sts_busy = busy_q;
 
   // Root clock gate
+  // The gate stays open for the cycle after run falls, so that the ingress sees the stop and clears its
+  // integration state even when the tile is idle.
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (run_q | reset_q | busy_q),
+    .enable      (run_q | stop_q | reset_q | busy_q),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
