@@ -139,6 +139,8 @@ $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha256
 	@mkdir -p $(LOGS)
 	$(FLOW_OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/5_cts.log | $(PROGRESS)
 
+# The top's detailed routing runs on eight threads, pinned so that it repeats
+$(BUILD)/6_route.odb: NUM_THREADS := $(if $(filter xeng_top,$(LEVEL)),8,$(NUM_THREADS))
 $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256
 	@mkdir -p $(LOGS)
 	$(FLOW_OPENROAD) flow/scripts/6_route.tcl 2>&1 | tee $(LOGS)/6_route.log | $(PROGRESS)

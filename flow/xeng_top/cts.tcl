@@ -32,11 +32,154 @@ foreach inst [$block getInsts] {
 }
 puts "5_cts: [llength $ram_pins] memory and [llength $tile_pins] tile clock pins taken off the tree"
 
-# Build the tree
-# Long nets are repaired once the root buffers stand at their clock pins.
-clock_tree_synthesis -buf_list [lindex $clock_buffers 1] -root_buf [lindex $clock_buffers 1] \
-  -sink_clustering_buffer [lindex $clock_buffers 0] -sink_clustering_enable
-puts "5_cts: tree built"
+# Tile row
+set core [$block getCoreArea]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xeng_tile"} continue
+  set box [$inst getBBox]
+  lappend tiles [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+set tiles [lsort -real -index 0 $tiles]
+set row_south [lindex $tiles 0 1]
+
+# Split a gate's sinks, {iterm x y} in um, into regions no larger than the limits
+# Sizes are taken between the 5th and 95th percentile, so that a few outlying sinks do not split a region. Each
+# split is at the median of the side that most exceeds its limit.
+proc split_region {sinks} {
+  global region_width region_height region_sinks
+  set count [llength $sinks]
+  set low [expr {int(0.05 * $count)}]
+  set high [expr {int(0.95 * $count)}]
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs $high] - [lindex $xs $low]}]
+  set height [expr {[lindex $ys $high] - [lindex $ys $low]}]
+  set excess [expr {max($width / $region_width, $height / $region_height, $count / double($region_sinks))}]
+  if {$excess <= 1.0} {
+    return [list $sinks]
+  }
+  set index [expr {$width / $region_width >= $height / $region_height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {$count / 2}]
+  return [concat [split_region [lrange $sorted 0 $half-1]] [split_region [lrange $sorted $half end]]]
+}
+
+# Median of a region's sinks in um
+proc region_centre {region} {
+  set middle [expr {[llength $region] / 2}]
+  set xs [lsort -real [lmap sink $region {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $region {lindex $sink 2}]]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Fold each region smaller than the minimum into the nearest other region, largest first in the result
+proc merge_regions {regions minimum} {
+  set by_size {apply {{a b} {expr {[llength $b] - [llength $a]}}}}
+  set regions [lsort -command $by_size $regions]
+  while {[llength [lindex $regions end]] < $minimum && [llength $regions] > 1} {
+    set small [lindex $regions end]
+    set regions [lrange $regions 0 end-1]
+    lassign [region_centre $small] x y
+    set nearest_distance ""
+    for {set index 0} {$index < [llength $regions]} {incr index} {
+      lassign [region_centre [lindex $regions $index]] region_x region_y
+      set distance [expr {abs($region_x - $x) + abs($region_y - $y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    lset regions $nearest [concat [lindex $regions $nearest] $small]
+    set regions [lsort -command $by_size $regions]
+  }
+  return $regions
+}
+
+# Split off the sinks that lie far from their region's centre, and group them apart
+# The percentile sizes let a few outlying sinks stay in a region, whose tree then reached them by a long wire.
+proc detach_outliers {regions limit} {
+  set kept {}
+  set outliers {}
+  foreach region $regions {
+    lassign [region_centre $region] x y
+    set near {}
+    foreach sink $region {
+      if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) > $limit} {
+        lappend outliers $sink
+      } else {
+        lappend near $sink
+      }
+    }
+    if {[llength $near]} {
+      lappend kept $near
+    }
+  }
+  if {[llength $outliers]} {
+    set kept [concat $kept [detach_outliers [split_region $outliers] $limit]]
+  }
+  return $kept
+}
+
+# Clone the clock gates by region
+# Each gate clocked 1,100 to 5,500 sinks over much of the die, so its tree ran 300 ps below the gate and its
+# sinks came up to 250 ps after the free tree's. Every region of a gate's sinks now gets a copy of the gate, fed
+# from the same enable and test pins, so that each gated tree stays local.
+set region_width 50.0
+set region_height 70.0
+set region_sinks 500
+set region_minimum 100
+set region_reach 80.0
+set gated_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set regions [merge_regions [detach_outliers [split_region $sinks] $region_reach] $region_minimum]
+  set nets [list [$gated_net getName]]
+  for {set index 0} {$index < [llength $regions]} {incr index} {
+    set region [lindex $regions $index]
+    lassign [region_centre $region] x y
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_copy_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $region {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend nets [$net getName]
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    puts [format "5_cts: %s clocks %d sinks of %s, at (%.1f, %.1f) um" [$copy getName] [llength $region] \
+      [$gate getName] $x $y]
+  }
+  dict set gated_nets [$gated_net getName] $nets
+}
+global_connect
+detailed_placement
+
+# Repair the enable and scan enable nets that now reach the copies
+# scan_en is held by case analysis, and repair leaves a constant net alone, so the hold is lifted meanwhile.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+puts "5_cts: clock gate copies placed, enables repaired"
 
 # Take a buffer out of its net, through the timer's netlist commands
 proc bypass_buffer {name} {
@@ -69,26 +212,104 @@ proc add_buffer {name master input_net output_net x y} {
   return $inst
 }
 
-# Drive each clock gate straight from the tree above it
-# The builder puts a buffer with the gate as its only load between the two; without it the gated sinks come
-# about 25 ps sooner. Its delay buffers, which balance one gated tree against another, stay.
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set net [[$gate findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_buffers \
-    && ![string match delaybuf_* [[$driver getInst] getName]] \
-    && [llength [$net getITerms]] == 2 && [[[[$driver getInst] findITerm A] getNet] getFirstOutput] ne "NULL"} {
-    puts "5_cts: [[$driver getInst] getName] taken out ahead of [$gate getName]"
-    bypass_buffer [[$driver getInst] getName]
-    set net [[$gate findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
+# Top trunk
+# An H from the clock pin feeds one tap buffer in the strip above each fold channel. Every clock gate copy
+# and every region of free registers hangs on its nearest tap, so no clock wire crosses a tile, and the tree
+# builder is given only the nets below the gates and the free regions, whose arrivals the script then balances.
+set memory_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters && [[$inst getMaster] getName] ne "xeng_tile"} {
+    set memory_top [expr {max($memory_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set trunk_y [expr {$memory_top + 8.0}]
+set clock_bterm [$block findBTerm [get_full_name [get_property [get_clocks clk] sources]]]
+set clock_net [$clock_bterm getNet]
+set port_box [$clock_bterm getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set tap_x [lmap tile $tiles {expr {([lindex $tile 0] + [lindex $tile 2]) / 2}}]
+add_buffer top_clock_root $trunk_buffer [$clock_net getName] top_clock_net_root $port_x $core_bottom
+add_buffer top_clock_centre $trunk_buffer top_clock_net_root top_clock_net_centre \
+  [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}] $trunk_y
+foreach side {west east} pair {{0 1} {2 3}} {
+  lassign $pair first second
+  add_buffer top_clock_$side $trunk_buffer top_clock_net_centre top_clock_net_$side \
+    [expr {([lindex $tap_x $first] + [lindex $tap_x $second]) / 2}] $trunk_y
+  foreach index $pair {
+    add_buffer top_clock_tap_$index $trunk_buffer top_clock_net_$side top_clock_net_tap_$index \
+      [lindex $tap_x $index] $trunk_y
   }
 }
 
+# Nearest tap to a point in um
+proc nearest_tap {x y} {
+  global tap_x trunk_y
+  set nearest 0
+  for {set index 1} {$index < [llength $tap_x]} {incr index} {
+    if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $nearest])} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+# Hang the gate copies and the free registers on the taps
+set free_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "top_clock_root"} continue
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set tap [nearest_tap $x $y]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect [$block findNet top_clock_net_tap_$tap]
+  } else {
+    dict lappend free_sinks $tap [list $iterm $x $y]
+  }
+}
+
+# Give each region of free registers a buffer of its own on its tap
+set tree_nets {}
+set free_index 0
+dict for {tap sinks} $free_sinks {
+  foreach region [detach_outliers [split_region $sinks] $region_reach] {
+    lassign [region_centre $region] x y
+    set net_name free_clock_net_$free_index
+    add_buffer free_clock_$free_index $trunk_buffer top_clock_net_tap_$tap $net_name $x $y
+    set net [$block findNet $net_name]
+    foreach sink $region {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tree_nets $net_name
+    puts [format "5_cts: free_clock_%d on tap %d clocks %d registers at (%.1f, %.1f) um" $free_index $tap \
+      [llength $region] $x $y]
+    incr free_index
+  }
+}
+detailed_placement
+puts "5_cts: top trunk built, taps at y [format %.1f $trunk_y] um"
+
+# Build the trees below the gates and free regions, and the AHB clock's tree
+foreach nets [dict values $gated_nets] {
+  lappend tree_nets {*}$nets
+}
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne "clk"} {
+    lappend tree_nets [[[$block findBTerm [get_full_name [get_property $clock sources]]] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list [lindex $clock_buffers 1] -root_buf [lindex $clock_buffers 1] \
+  -sink_clustering_buffer [lindex $clock_buffers 0] -sink_clustering_enable
+puts "5_cts: trees built below [llength $tree_nets] nets"
+
 # Pull the root buffers to the clock pins
 # The builder puts them amid the sinks, which leaves the outside driver a long wire.
-set core [$block getCoreArea]
 foreach clock [all_clocks] {
   set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
   set pin [$bterm getBBox]
@@ -120,90 +341,7 @@ detailed_placement
 repair_clock_nets
 detailed_placement
 
-# Feed the leaves west of the tile row round the tiles
-# Over a tile the clock layers keep only M7, which runs north and south, so a leaf in the west strip fed from the
-# first channel had its wire routed round the tile, and came 230 ps late on global routes. Each such leaf of a
-# gated tree is fed instead from that tree's root, by a chain up the first channel, west along the strip north of
-# the tiles, and down the west strip.
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "xeng_tile"} continue
-  set box [$inst getBBox]
-  lappend tiles [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-set tiles [lsort -real -index 0 $tiles]
-lassign [lindex $tiles 0] row_west row_south first_east row_north
-set channel_x [expr {($first_east + [lindex $tiles 1 0]) / 2}]
-set strip_y [expr {($row_north + [ord::dbu_to_microns [$core yMax]]) / 2}]
-set west_x [expr {([ord::dbu_to_microns [$core xMin]] + $row_west) / 2}]
-
-# Buffers of the tree, repair_clock_nets' wire buffers among them
-proc is_clock_buffer {inst} {
-  set output [$inst findITerm Y]
-  return [expr {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" \
-    && [[$output getNet] getSigType] eq "CLOCK"}]
-}
-
-# Root buffer of the gated tree above a buffer, or "" for the free trees
-proc gated_root {inst} {
-  while {1} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set parent [$driver getInst]
-    if {[string match ICG* [[$parent getMaster] getName]]} {
-      return $inst
-    }
-    if {![is_clock_buffer $parent]} {
-      return ""
-    }
-    set inst $parent
-  }
-}
-
-# Collect the west strip's leaves by tree
-set west_leaves {}
-foreach inst [$block getInsts] {
-  if {![is_clock_buffer $inst]} continue
-  set output_net [[$inst findITerm Y] getNet]
-  set leaf 1
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
-      set leaf 0
-    }
-  }
-  lassign [$inst getLocation] x y
-  if {!$leaf || [ord::dbu_to_microns $x] >= $row_west || [ord::dbu_to_microns $y] <= $row_south} continue
-  set root [gated_root $inst]
-  if {$root eq ""} {
-    puts "5_cts: [$inst getName] in the west strip is on a free tree and keeps its feed"
-    continue
-  }
-  dict lappend west_leaves [$root getName] $inst
-}
-# Feed each tree's leaves there by a chain round the first tile
-set feed_index 0
-dict for {root leaves} $west_leaves {
-  set ys [lmap leaf $leaves {ord::dbu_to_microns [lindex [$leaf getLocation] 1]}]
-  set leaves_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set net [get_full_name [get_nets -of_objects [get_pins $root/Y]]]
-  foreach {x y} [list $channel_x $strip_y $west_x $strip_y $west_x $leaves_y] {
-    add_buffer west_feed_$feed_index $trunk_buffer $net west_feed_net_$feed_index $x $y
-    set net west_feed_net_$feed_index
-    incr feed_index
-  }
-  foreach leaf $leaves {
-    set pin [get_pins [$leaf getName]/A]
-    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
-    connect_pin $net $pin
-  }
-  puts [format "5_cts: %d leaves of %s in the west strip fed round the tiles, from y %.1f um" [llength $leaves] \
-    $root $leaves_y]
-}
-
-# Legalize the feeds and time the tree
-detailed_placement
+# Time the tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -237,7 +375,11 @@ proc leaf_buffers {net} {
 foreach entry $ram_pins {
   lassign $entry inst_name net_name
   set iterm [[$block findInst $inst_name] findITerm clk]
-  set leaves [leaf_buffers [$block findNet $net_name]]
+  set leaves {}
+  set nets [expr {[dict exists $gated_nets $net_name] ? [dict get $gated_nets $net_name] : [list $net_name]}]
+  foreach gated_net $nets {
+    lappend leaves {*}[leaf_buffers [$block findNet $gated_net]]
+  }
   if {[llength $leaves] == 0} {
     error "5_cts: no leaf buffer below $net_name for $inst_name"
   }
@@ -262,7 +404,7 @@ foreach entry $ram_pins {
     [ord::dbu_to_microns $nearest_distance]]
 }
 
-# Group of a clock sink: the clock gate above it, or the root buffer of its free tree
+# Group of a clock sink: the clock gate copy or free region buffer above it
 proc sink_group {iterm} {
   while {1} {
     set net [$iterm getNet]
@@ -273,6 +415,9 @@ proc sink_group {iterm} {
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [$inst getName]/CLK
+    }
+    if {[string match free_clock_* [$inst getName]]} {
+      return [$inst getName]/A
     }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -295,6 +440,9 @@ proc group_ranges {} {
     lassign [dict get $arrivals slow] earliest latest
     set mean [expr {($earliest + $latest) / 2}]
     set group [sink_group [sta::sta_to_db_pin $pin]]
+    if {![regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group]} {
+      puts "5_cts: [get_full_name $pin] is below $group"
+    }
     if {[dict exists $ranges $group]} {
       lassign [dict get $ranges $group] low high count
       dict set ranges $group [list [expr {min($low, $mean)}] [expr {max($high, $mean)}] [incr count]]
@@ -309,6 +457,65 @@ proc group_ranges {} {
 dict for {group range} [group_ranges] {
   lassign $range low high count
   puts [format "5_cts: group %s, %d sinks at %.1f to %.1f ps" $group $count $low $high]
+}
+
+# Put a chain of buffers ahead of a pin
+proc delay_pin {inst_name pin_name count} {
+  global delay_buffer delay_index
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set net [[$iterm getNet] getName]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    add_buffer clock_delay_$delay_index $delay_buffer $net clock_delay_net_$delay_index \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    set net clock_delay_net_$delay_index
+    incr delay_index
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $net]
+}
+
+# Balance the regions below the taps
+# Buffers go in ahead of each gate copy and free region until the middle of its sinks' arrivals is within one
+# buffer of the latest region's. Counts are rounded down, so that no region overtakes the latest one and
+# raises the target; the step is measured on the chains once they stand.
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_index 0
+set delay_step 20.0
+set target ""
+for {set round 0} {$round < 4} {incr round} {
+  set ranges [group_ranges]
+  if {$target eq ""} {
+    set target 0.0
+    dict for {group range} $ranges {
+      lassign $range low high
+      if {[regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group]} {
+        set target [expr {max($target, ($low + $high) / 2)}]
+      }
+    }
+  }
+  set added 0
+  dict for {group range} $ranges {
+    lassign $range low high
+    set count [expr {int(floor(($target - ($low + $high) / 2) / $delay_step))}]
+    if {$count > 0 && [regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group]} {
+      delay_pin {*}[split $group /] $count
+      incr added $count
+    }
+  }
+  puts [format "5_cts: round %d, regions aligned to %.1f ps in steps of %.1f ps, %d delay buffers added" $round \
+    $target $delay_step $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set delay_step [expr {[get_property [get_pins clock_delay_0/Y] arrival_max_rise] \
+    - [get_property [get_pins clock_delay_0/A] arrival_max_rise]}]
+}
+dict for {group range} [group_ranges] {
+  lassign $range low high count
+  puts [format "5_cts: group %s, %d sinks at %.1f to %.1f ps after balancing" $group $count $low $high]
 }
 
 # Tile trunk
@@ -405,8 +612,9 @@ proc tile_pin_latest {tile_pins} {
 }
 
 # Time the tile trunk to the top's sinks
-# Delay buffers go into the spine, or come out of it, until the middle of the tiles' inner sinks is within half
-# a buffer of the middle of the top's sinks, as far as the tile pins' budget of 250 ps allows.
+# Delay buffers go into the tile spine, or come out of it, until the middle of the tiles' inner sinks is within
+# half a buffer of the middle of the top's sinks, as far as the tile pins' budget of 250 ps allows. Where the
+# tiles come later with no delay in their spine, the top's trunk is delayed instead.
 set tile_pin_budget 250.0
 set tile_path [tile_tree_path $tile_dir/xeng_tile_SS.lib]
 puts [format "5_cts: tile clock tree path %.1f to %.1f ps" {*}$tile_path]
@@ -438,8 +646,9 @@ for {set round 0} {$round < 12} {incr round} {
     incr delay_count -1
     bypass_buffer tile_clock_delay_$delay_count
   } else {
-    puts "5_cts: the tiles' inner sinks come after the top's with no delay in the trunk"
-    break
+    set count [expr {max(1, int(round(-$offset / $delay_step)))}]
+    delay_pin top_clock_centre A $count
+    puts "5_cts: $count delay buffers added to the top trunk"
   }
   detailed_placement
   estimate_parasitics -placement
