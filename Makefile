@@ -278,6 +278,7 @@ signoff:
 	signoff run signoff/xeng_tile.toml --out build/signoff/xeng_tile || failed="$$failed xeng_tile"; \
 	signoff run signoff/xeng_top.toml --out build/signoff/xeng_top || failed="$$failed xeng_top"; \
 	$(MAKE) flat-timing LEVEL=xeng_top || failed="$$failed flat-timing"; \
+	$(MAKE) check-floorplan LEVEL=xeng_top || failed="$$failed check-floorplan"; \
 	for check in check-withdrawn check-vt scan-shift idle-power reset-x latency; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the requirement
 plan, and a second set of cases was read from the plan later. Each finding below was
 shown with a concrete failing case. The specification carries every fix. The last column
 names the test or run that covers the finding, and the status says whether that test
-exists and passes today.
+exists and passes today. Findings D1 to D3 came later, from layout runs and from the
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,11 @@ exists and passes today.
      - medium
      - The banks of a column stand 0.54 um apart.
      - Runs tile-r1 and tile-r3; ``signoff`` routing
+   * - D3
+     - A stop while the samples had stopped and the tile was idle closed the tile's root
+       gate in the cycle that ``run`` fell, so the ingress never saw the stop and kept its
+       integration state. The first pass start after the next start dumped a stale
+       level-1 integration.
+     - high
+     - The root gate stays open for the cycle after ``run`` falls.
+     - Bench run ``stop_idle``

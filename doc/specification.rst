@@ -253,8 +253,13 @@ The two clocks are asynchronous. Clock gates sit high in the tree: one at each t
 one for each top unit's datapath (``sample_fanout``, ``cascade`` with its eight macros, and
 ``egress_arb``). ``integ_ctrl``, the reset logic and the core side of ``cfg_cdc`` run on the
 free clock. A gate's enable includes its domain's reset, so every synchronous reset gets
-clock edges. The ``sample_fanout`` gate is open while the core is armed, running or in
-reset, and the ``cascade`` and ``egress_arb`` gates while the core runs, stops or is in reset.
+clock edges. A tile's root gate is open while the tile runs, is busy or is in reset, and
+for one cycle after ``run`` falls, so that the ingress sees every stop. The
+``sample_fanout`` gate is open while the core is armed, running or in reset, and the
+``cascade`` and ``egress_arb`` gates while the core runs, stops or is in reset.
+
+In layout each top gate is copied once for every region of its registers, and every copy
+takes the gate's enable. This changes no function and keeps each gated tree local.
 
 The insertion budget of 595 ps from the ``clk`` port to every sink, SRAM clock pins
 included, is split as at most 300 ps inside a tile and at most 250 ps from the top's port to

@@ -130,6 +130,28 @@ Area is the standard-cell area in um2, macros aside.
      -
      - 64,409
      -
+   * - top-c3
+     - 31cbe4a
+     - top
+     - clock tree, global-route probe of a draft
+     - -159.1 (GR)
+     - -588.6 (GR)
+     - -6.1 (FF, GR)
+     - 75,348 after 5 rounds
+     -
+     - 61,231
+     - 8,118
+   * - tile-r5
+     - ab0493d
+     - tile
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 23,133 without fill
+     - 2,910
 
 Records
 -------
@@ -151,9 +173,15 @@ The RTL was frozen after run tile-r4, with the bench passing at both levels and
 the top). The outlines that the freeze fixes are in the specification: the tile at
 88.992 x 178.200 um, the top at 429.840 x 358.020 um.
 
+One change followed the freeze. Bench run ``stop_idle`` failed on the frozen RTL: a stop
+with the tiles idle closed each tile's root gate before the ingress saw the stop (finding
+D3 in the design review). The gate now stays open for one more cycle, and run tile-r5 is
+the tile rebuilt with that change.
+
 Recorded figures
 ----------------
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/xeng_tile.toml --record`` and holds
-the tile's main figures from run tile-r4, against which every later run's ``record`` check
-compares its own within 2%.
+the tile's main figures from run tile-r5, against which every later run's ``record`` check
+compares its own within 2%. The figures were recorded again after the RTL change, since
+the tile-r4 figures belong to the old RTL.

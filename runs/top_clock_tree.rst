@@ -1,9 +1,10 @@
 Top clock tree
 ==============
 
-The top's clock tree is not closed. Two runs of ``flow/xeng_top/cts.tcl`` were judged on
-the tree itself and at global route (a probe with global-route parasitics, no detailed
-routing). Times are at SS unless a row says otherwise.
+Runs top-c1 and top-c2 left the top's tree open, and top-c3 closed it at global route.
+Each run of ``flow/xeng_top/cts.tcl`` was judged on the tree itself and at global route (a
+probe with global-route parasitics, no detailed routing). Times are at SS unless a row
+says otherwise.
 
 top-c1: first tree
 ------------------
@@ -86,3 +87,75 @@ Tried and dropped, each measured on the tree: smaller clusters with repeaters ev
 chains in place of moved roots (40 ps more insertion), split wide leaf nets (no change at
 global route), a buffer beside each clock gate (788 ps at global route). A non-default rule
 on the clock nets has not been tried.
+
+top-c3: gate copies on an H trunk
+---------------------------------
+
+The groups above were late because each of the top's three clock gates (cascade, egress
+and sample fan-out) clocked 1,100 to 5,500 registers spread over much of the die. The
+builder made one deep tree below each gate and then balanced the gated trees against the
+free tree with chains of delay buffers on the main tree (five in a row under one branch).
+
+The script now works in four steps:
+
+#. Each gate is copied for every region of its registers, with regions split at the
+   median until they are at most 50 by 70 um and 500 registers, and outlying registers
+   (over 80 um from their region's centre) grouped apart. Copies share the enable and
+   scan enable of the gate. 25 copies result: 13 on the cascade gate, 5 on the egress gate
+   and 7 on the sample fan-out gate.
+#. An H from the clock pin feeds four taps in the strip above the memories, one above
+   each fold channel. Each gate copy, and a buffer for each region of free registers,
+   hangs on its nearest tap, so no top clock wire crosses a tile.
+#. The builder is given only the nets below the copies, the free regions and hclk.
+#. Each copy and free region gets a chain of small buffers ahead of it until the middle
+   of its registers' arrivals is within one buffer of the latest region's. The chains
+   are rounded down, so that no region overtakes the target.
+
+The scan enable net reached the copies with up to 938 ps of slew, since repair leaves a
+net under case analysis alone; it is repaired with its case analysis lifted for that one
+step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-c2, global route
+     - top-c3, tree
+     - top-c3, global route
+     - Limit
+   * - Flat spread of clk sinks
+     - 387.1
+     - 72.9
+     - 91.3
+     - 100
+   * - Top sinks
+     - 
+     - 414.8 to 456.5
+     - 404.4 to 478.0
+     -
+   * - Tiles' inner sinks
+     - 
+     - 383.6 to 450.0
+     - 386.7 to 454.0
+     -
+   * - Insertion
+     - 744.6
+     - 490.8
+     - 513.4
+     - 595
+   * - Tile clock pins
+     - 251.6 to 253.7
+     - 239.7
+     - 241.5 to 243.6
+     - 250
+
+The global-route column is from the probe of a tree built before outlying registers were
+grouped apart (three registers in the north strip hung on a region at the south edge);
+with that fix the tree's own top spread fell from 139 ps to 42 ps. The tiles' inner
+sinks span 66 ps by themselves, so the top's registers are held within the tiles' window
+rather than at a point.
+
+The copies move the clock-gating checks: a copy's clock pin now sees the tree about 100
+ps before its registers do, and the enable from the core reset pipeline had to cross the
+die. On the probe this was the worst setup path (-159 ps at global route), which timing
+repair at the routing stage works on.

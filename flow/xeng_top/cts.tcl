@@ -12,6 +12,15 @@ set block [ord::get_db_block]
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 
+# Give every load of a tie cell its own tie cell
+# Synthesis leaves one tie cell for the whole top, whose net ran across the die to the tiles' identity
+# pins and the reset synchronizers with 650 ps of slew.
+foreach {cell_name port_name} [concat $tie_high_cell $tie_low_cell] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell_name] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell_name/$port_name
+}
+detailed_placement
+
 # Take the memories and the tiles off the clock nets
 # The tree builder puts both on one macro tree, which clocks the memories ahead of their registers and the
 # tiles' flops after them. The memories are hung on leaves of their own gated tree once it is built; the

@@ -7,11 +7,11 @@ four copies of the hardened tile `xeng_tile` and eight 256x256 SRAM macros. Each
 eight 256x64 macros, so the block has 40. It is built for ASAP7 at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Routed tile: lanes west, two facing bank columns east (run tile-r4)](runs/pictures/xeng_tile_final.png)
+![Routed tile: lanes west, two facing bank columns east (run tile-r5)](runs/pictures/xeng_tile_final.png)
 
 **Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
-and GDS (run tile-r4). The top is placed and its clock tree is not yet closed, so the top
-has no routed database and no sign-off run, and the block as a whole is not signed off. The RTL is frozen (see below). Every open item is in `signoff/pending` and in the table below.
+and GDS (run tile-r5). The top's clock tree closes at global route, and the top is being
+routed; it has no sign-off run yet, and the block as a whole is not signed off. The RTL is frozen (see below). Every open item is in `signoff/pending` and in the table below.
 
 ## Targets and measured results
 
@@ -19,16 +19,16 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +30.4 ps, extracted, every mode and corner | tile-r4 `signoff` slack | met |
+| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r5 `signoff` slack | met |
 | Core clock at SS, top | 1.0 GHz | placed with no violation (worst +37.5 ps, ideal clocks) | top-p2 | open: top not routed |
-| Hold at SS and FF, tile | >= 0 | +9.1 ps, extracted | tile-r4 `signoff` slack | met |
+| Hold at SS and FF, tile | >= 0 | +5.6 ps, extracted | tile-r5 `signoff` slack | met |
 | Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff --early` sdc | met |
 | SLVT share | at most 32% of cells | 0.36% tile, 0.25% hierarchy | `make check-vt` on tile-r3 and the top's clock-tree database | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | tile alone: 260.6 ps inside, spread 48.1 ps; top tree: 598.6 ps, spread 244 ps | tile-r4; top clock-tree run | open: top tree |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | tile alone: skew 57.6 ps, mean arrival 208.6 ps; over the hierarchy at global route: 513.4 ps, spread 91.3 ps | tile-r5 `signoff` clocks; top-c3 probe (`runs/top_clock_tree.rst`) | open: top not routed |
 | Idle standard-cell power | at most 15% of full load | 7.64% (4.62 of 60.49 mW, top parasitics estimated) | `make idle-power` | estimate |
 | Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` | met |
 | Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` | met |
-| Static IR drop, tile | 0.5% per rail | 0.35% (2.48 mV) | tile-r4 `signoff` ir | met |
+| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r5 `signoff` ir | met |
 | Static IR drop, top | 2.5% per rail | 1.28% VDD, 1.29% VSS, estimated power | top-p2 | estimate |
 | Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` | met |
 | Throughput | 64 complex MACs a cycle | 64.000 | bench `test=workload` | met |
@@ -36,9 +36,9 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Cells, top's own | 16,000 planned, 48,000 sign-off bar | 48,653 synthesized (46,171 without buffers and ties) | first synthesis | recorded |
 | No 256x128 instance | none | none in sources, netlists, DEF or GDS | `make check-withdrawn` | met |
 | Scan shift | every chain | 21 of 21 chains | `make scan-shift` (tile-r3 and the top's clock-tree netlist) | met on the pre-route top |
-| Coverage, tile | 90% of lines and branches | 100% lines, 99.1% branches | tile-r4 `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 85%; top 83.3% | tile-r4; `make bench` | open at the top |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: not run | tile-r4, final run after recording | tile met, top open |
+| Coverage, tile | 90% of lines and branches | 100% lines, 99.1% branches | tile-r5 `signoff` coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 85%; top 86.7% and 90% | tile-r5; `make bench` at ab0493d | met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: not run | tile-r5, run after recording | tile met, top open |
 
 ## RTL freeze
 
