@@ -139,8 +139,6 @@ $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha256
 	@mkdir -p $(LOGS)
 	$(FLOW_OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/5_cts.log | $(PROGRESS)
 
-# The top's detailed routing runs on eight threads, pinned so that it repeats
-$(BUILD)/6_route.odb: NUM_THREADS := $(if $(filter xeng_top,$(LEVEL)),8,$(NUM_THREADS))
 $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256
 	@mkdir -p $(LOGS)
 	$(FLOW_OPENROAD) flow/scripts/6_route.tcl 2>&1 | tee $(LOGS)/6_route.log | $(PROGRESS)
@@ -160,6 +158,14 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_SIZE=$(PICTURE_SIZE) \
 	  klayout -zz -r flow/scripts/picture.py 2>&1 | tee $(LOGS)/$*.picture.log | $(PROGRESS)
 	test -s $@
+
+# Pictures for the run records, shrunk to a small palette
+.PHONY: pictures
+pictures:
+	$(MAKE) build/xeng_tile/6_final.png LEVEL=xeng_tile
+	$(MAKE) build/xeng_top/6_final.png LEVEL=xeng_top
+	convert build/xeng_tile/6_final.png -resize 400x760 -colors 128 runs/pictures/xeng_tile_final.png
+	convert build/xeng_top/6_final.png -resize 900x750 -colors 128 runs/pictures/xeng_top_final.png
 
 # Block abstract: the LEF and a Liberty view for each corner, each corner in a session of its own
 ABSTRACT_SOURCE ?= 4_place

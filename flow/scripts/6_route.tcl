@@ -21,10 +21,11 @@ global_route -congestion_report_file $build_dir/6_route.congestion.rpt -verbose
 puts "6_route: global route done"
 
 # Timing repair on global-route parasitics
-# Hold takes 20 ps: the routed and extracted tile read fast-corner hold 12 ps worse than this estimate, and
-# the top's flat timing reads a few ps worse again. Detailed routing has come out better for setup.
+# Hold takes 20 ps unless the level sets its own: the routed and extracted tile read fast-corner hold 12 ps
+# worse than this estimate, and the top's flat timing reads a few ps worse again. Detailed routing has come
+# out better for setup.
 set setup_margin 10
-set hold_margin 20
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 20}]
 estimate_parasitics -global_routing
 unset_dont_use $slvt_cells
 
