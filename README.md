@@ -59,22 +59,24 @@ change names, in its commit, the report, review finding or failing test that cal
 ## Tools
 
 You need the tools of the `chip` machine on your path: Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog 13, KLayout, `jq`, Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff`
-command, configured in `signoff/` for each level. Only its `SIGNOFF PASS` counts as signed
-off.
+Verilator 5, Icarus Verilog 13, KLayout, `jq`, Python 3, ImageMagick (for `make pictures`
+only), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+Sign-off is the installed `signoff` command, configured in `signoff/` for each level. Only
+its `SIGNOFF PASS` counts as signed off.
 
 ## Building
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage, driven by
 make. Choose the level with `LEVEL`:
 
-    make platform                  # run-time copy of the kit without the withdrawn macro
-    make place LEVEL=xeng_tile     # synthesis, floorplan, power grid, placement
-    make place LEVEL=xeng_top      # the top, with the placed tile as a macro
+    make platform                       # run-time copy of the kit without the withdrawn macro
+    make finish views LEVEL=xeng_tile   # the tile to GDS, then its abstract and timing views
+    make finish LEVEL=xeng_top          # the top, with the tile's abstract as a macro, to GDS
+    make pictures                       # the final layout pictures in runs/pictures
 
-Every stage writes its database to `build/LEVEL/` and is redone only when the content of
-its inputs changes.
+Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
+`cts`, `route`, `finish`). Every stage writes its database to `build/LEVEL/` and is redone
+only when the content of its inputs changes.
 
 ## Testing
 
