@@ -273,7 +273,7 @@ endif
 .PHONY: handoff
 handoff:
 	$(MAKE) finish views LEVEL=xeng_tile
-	$(MAKE) finish views LEVEL=xeng_top
+	$(MAKE) finish views build/xeng_top/bumps.toml LEVEL=xeng_top
 
 # Full sign-off: both levels from the checkout to GDS, the sign-off command at each level, and the
 # project's own checks of what it does not measure. Every step runs; the target fails if any did.

@@ -152,6 +152,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 23,133 without fill
      - 2,910
+   * - top-r1
+     - aba1d7f
+     - top
+     - routing, stopped in hold repair
+     - +11.5 (GR)
+     -
+     - 6,167 endpoints inside 20 ps
+     - 0
+     -
+     -
+     -
+   * - top-r2
+     - 2148109
+     - top
+     - GDS, whole sign-off
+     - -2,469.0
+     - -36,670
+     - -24.4 (FF)
+     - 0
+     - 0
+     - 62,445 without fill
+     - 8,400
 
 Records
 -------
@@ -164,6 +186,7 @@ Records
    top_placement
    tile_backend
    top_clock_tree
+   top_backend
 
 RTL freeze
 ----------
@@ -185,3 +208,20 @@ Recorded figures
 the tile's main figures from run tile-r5, against which every later run's ``record`` check
 compares its own within 2%. The figures were recorded again after the RTL change, since
 the tile-r4 figures belong to the old RTL.
+
+Clean checkout
+--------------
+
+``make signoff`` was run once from a fresh clone at commit 2148109, with an empty build
+folder and a fresh home folder, on four threads. It built the tile from synthesis to GDS
+and its three timing views in 28 minutes, and the top through its clock tree. The tile's
+final DEF and slow-corner view, and the top's clock-tree database, were byte for byte
+the same as those of the working build from the same inputs (the tile's GDS differed only
+in its time stamps). The top's routing was stopped by hand, to leave the cores to the
+working build, so the hand-off step failed; the target went on as written. Its tile
+sign-off run gave SIGNOFF PASS xeng_tile (27 checks, the lock not applicable outside the
+working tree), and its top sign-off run stopped with errors for the missing top database
+and for ``build/xeng_top/bumps.toml``, which the hand-off step did not build. The
+hand-off step now builds it. The flat-timing step then started the top's routing again,
+which was still running when this record was written, so the clean checkout has no
+verdict on the top.

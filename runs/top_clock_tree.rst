@@ -1,7 +1,8 @@
 Top clock tree
 ==============
 
-Runs top-c1 and top-c2 left the top's tree open, and top-c3 closed it at global route.
+Runs top-c1 and top-c2 left the top's tree open, and top-c3 closed it, at global route
+and again routed and extracted.
 Each run of ``flow/xeng_top/cts.tcl`` was judged on the tree itself and at global route (a
 probe with global-route parasitics, no detailed routing). Times are at SS unless a row
 says otherwise.
@@ -159,3 +160,9 @@ The copies move the clock-gating checks: a copy's clock pin now sees the tree ab
 ps before its registers do, and the enable from the core reset pipeline had to cross the
 die. On the probe this was the worst setup path (-159 ps at global route), which timing
 repair at the routing stage works on.
+
+Routed and extracted (run top-r2, ``make flat-timing`` over both levels' final netlists
+and parasitics), the tree meets both limits: at SS the clk sinks, memory clock pins and
+the tiles' own sinks included, arrive within 78.2 ps of each other (381.0 to 459.3 ps
+mean arrivals), with 494.1 ps of insertion; at FF the spread is 75.0 ps. The AHB clock's
+139 sinks spread 10.1 ps.

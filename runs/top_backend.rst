@@ -1,0 +1,88 @@
+Top routing
+===========
+
+The top was routed on the tree of run top-c3, with the tile of run tile-r5 as its macro.
+Times are at SS unless a row says otherwise.
+
+top-r1: hold repair at a 20 ps margin
+-------------------------------------
+
+Global routing had no overflow after 20 extra rounds (5.5 minutes). Slew and load repair
+added 1,216 buffers on 551 nets, and setup repair took the worst slack from -148.5 ps to
++11.5 ps, the clock-gating checks of the gate copies being the worst endpoints. Hold
+repair at the tile's margin of 20 ps found 6,167 endpoints inside the margin and none
+below +11.3 ps. Each hold buffer rerouted its nets globally before the next was placed,
+and the repair had not ended after 45 minutes, so the run was stopped. The routing stage
+now takes a level's own hold margin, and the top's is 8 ps.
+
+top-r2: global route and detailed route
+---------------------------------------
+
+With 8 ps, hold repair inserted 48 buffers. After the placement was legalized and the
+moved nets were routed again, the figures on global-route parasitics fell far short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After setup repair
+     - After legalizing and rerouting
+   * - Setup worst, slow
+     - +11.5
+     - -2,419.4
+   * - Setup total, slow
+     -
+     - -33,487
+   * - Hold worst, fast
+     -
+     - +7.1
+   * - Worst slew
+     -
+     - 2,277 ps at the input of a repair buffer (limit 320 ps)
+
+The worst pins are buffers that placement and routing repair put on the sample fan-out
+nets, which run from the west edge to the registers in the strips beside the tiles. Over
+a tile the top has only M7, which runs north and south, so such a net must go round the
+tile row, by the strip north of the tiles or by the strip south of them. The cause of the
+change at the reroute has not been found yet.
+
+Detailed routing took eight passes from 15,633 markers to none (1 h 7 min on four threads).
+Extracted, the top read as follows (``7_finish``, the top's own sign-off run, and
+``make flat-timing`` on both levels' final netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r2
+     - Limit
+   * - Setup worst, SS func
+     - -2,469.0 ps (total -36,670 ps)
+     - 0
+   * - Hold worst, FF func
+     - -24.4 ps
+     - 0
+   * - Hold worst, flat, SS and FF shift
+     - -52.9 ps and -33.8 ps
+     - 0
+   * - clk skew over the hierarchy, flat, SS
+     - 78.2 ps (381.0 to 459.3 ps)
+     - 100 ps
+   * - clk insertion over the hierarchy, flat, SS
+     - 494.1 ps
+     - 595 ps
+   * - Router markers, sign-off DRC and LVS
+     - 0, pass, pass
+     -
+
+The setup misses are the detours. The nets named in the slew report carry about 100 fF
+(about 500 um of wire) between pins that lie 70 um apart up one channel, so the
+router took them round the tile row. Which resource runs out in the channels and the
+north strip has not been measured yet; the sample fan-out's routing there is the open
+problem of the top's floorplan.
+
+A timing ECO on the routed database was tried as a scratch run. On extracted parasitics
+it repaired the 179 slew misses that it found (132 buffers) and every hold miss (547
+buffers, worst +8.0 ps at FF), and left setup at -2,313.7 ps, since sizing and buffers
+cannot take back a detour. Its detailed routing ended on signal 9 in its first pass, for a
+cause not found, so the ECO is not part of the flow yet.

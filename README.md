@@ -10,8 +10,15 @@ corner (SS, 0.63 V, 100 C).
 ![Routed tile: lanes west, two facing bank columns east (run tile-r5)](runs/pictures/xeng_tile_final.png)
 
 **Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
-and GDS (run tile-r5). The top's clock tree closes at global route, and the top is being
-routed; it has no sign-off run yet, and the block as a whole is not signed off. The RTL is frozen (see below). Every open item is in `signoff/pending` and in the table below.
+and GDS (run tile-r5), from the working build and from a clean checkout. The top
+`xeng_top` is routed with no router markers, streamed to GDS, and has had a whole sign-off
+run in both modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample
+fan-out nets that the router took round the tile row, and hold, slew, VSS drop, gate
+simulation, crossings and structure items fail. Every open item is in `signoff/pending`
+with its figure, and in the table below. The RTL is frozen (see below).
+
+![Routed top: four tiles in a row, the eight level-2 and level-3 memories below them with
+the fold logic between each pair (run top-r2)](runs/pictures/xeng_top_final.png)
 
 ## Targets and measured results
 
@@ -20,25 +27,27 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r5 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz | placed with no violation (worst +37.5 ps, ideal clocks) | top-p2 | open: top not routed |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | -2,469 ps, 76 endpoints, on detoured sample fan-out nets | top-r2 `signoff` slack | not met |
 | Hold at SS and FF, tile | >= 0 | +5.6 ps, extracted | tile-r5 `signoff` slack | met |
+| Hold at SS and FF, top | >= 0 | -24.4 ps at FF (171 endpoints); removal -48.6 ps in shift | top-r2 `signoff` slack | not met |
 | Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff --early` sdc | met |
-| SLVT share | at most 32% of cells | 0.36% tile, 0.25% hierarchy | `make check-vt` on tile-r3 and the top's clock-tree database | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | tile alone: skew 57.6 ps, mean arrival 208.6 ps; over the hierarchy at global route: 513.4 ps, spread 91.3 ps | tile-r5 `signoff` clocks; top-c3 probe (`runs/top_clock_tree.rst`) | open: top not routed |
-| Idle standard-cell power | at most 15% of full load | 7.64% (4.62 of 60.49 mW, top parasitics estimated) | `make idle-power` | estimate |
+| SLVT share | at most 32% of cells | 0.40% over the hierarchy (626 of 154,977 cells) | `make check-vt` on tile-r5 and top-r2 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | 494.1 ps, skew 78.2 ps at SS (75.0 ps at FF), memory clock pins included | `make flat-timing` on tile-r5 and top-r2 | met |
+| Idle standard-cell power | at most 15% of full load | 8.52% (5.60 of 65.70 mW) | `make idle-power` on tile-r5 and top-r2, extracted | met |
 | Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` | met |
 | Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` | met |
 | Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r5 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | 1.28% VDD, 1.29% VSS, estimated power | top-p2 | estimate |
+| Static IR drop, top | 2.5% per rail | VSS 3.47% (24.3 mV) at the north-west corner; VDD within the limit | top-r2 `signoff` ir | not met |
 | Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` | met |
 | Throughput | 64 complex MACs a cycle | 64.000 | bench `test=workload` | met |
 | Cells, tile | 24,000 planned, 72,000 sign-off bar | 20,375 synthesized | first synthesis | recorded |
-| Cells, top's own | 16,000 planned, 48,000 sign-off bar | 48,653 synthesized (46,171 without buffers and ties) | first synthesis | recorded |
+| Cells, top's own | 16,000 planned, 48,000 sign-off bar | 49,858 synthesized; 62,445 placed and routed | top-r2 `signoff` size (passes) | recorded |
 | No 256x128 instance | none | none in sources, netlists, DEF or GDS | `make check-withdrawn` | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` (tile-r3 and the top's clock-tree netlist) | met on the pre-route top |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r5 and top-r2 | met |
 | Coverage, tile | 90% of lines and branches | 100% lines, 99.1% branches | tile-r5 `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 85%; top 86.7% and 90% | tile-r5; `make bench` at ab0493d | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: not run | tile-r5, run after recording | tile met, top open |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r2 `signoff` | met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: SIGNOFF FAIL (see `signoff/pending`) | tile-r5; top-r2 | tile met, top not met |
 
 ## RTL freeze
 
