@@ -86,3 +86,11 @@ it repaired the 179 slew misses that it found (132 buffers) and every hold miss 
 buffers, worst +8.0 ps at FF), and left setup at -2,313.7 ps, since sizing and buffers
 cannot take back a detour. Its detailed routing ended on signal 9 in its first pass, for a
 cause not found, so the ECO is not part of the flow yet.
+
+The whole sign-off run (``signoff run signoff/xeng_top.toml``, both modes, 49 minutes)
+ended SIGNOFF FAIL with 23 checks passed. Besides the timing and slew misses above, it
+failed the port-register skew (51.0 ps against 50 ps at SS), the clock slew at TT on five
+egress registers (76.8 ps against 60 ps), the static drop on VSS (3.47% against 2.5%, at the
+north-west corner), gate simulation (the tile model's assertions armed from an all-ones
+start), crossings and structure (entries not yet written), and record (no recorded top
+figures). Each has a row in ``signoff/pending``.

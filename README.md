@@ -13,8 +13,8 @@ corner (SS, 0.63 V, 100 C).
 and GDS (run tile-r5), from the working build and from a clean checkout. The top
 `xeng_top` is routed with no router markers, streamed to GDS, and has had a whole sign-off
 run in both modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample
-fan-out nets that the router took round the tile row, and hold, slew, VSS drop, gate
-simulation, crossings and structure items fail. Every open item is in `signoff/pending`
+fan-out nets that the router took round the tile row, and hold, slew, port-register
+skew, VSS drop, gate simulation, crossings and structure items fail (23 checks pass). Every open item is in `signoff/pending`
 with its figure, and in the table below. The RTL is frozen (see below).
 
 ![Routed top: four tiles in a row, the eight level-2 and level-3 memories below them with
@@ -47,7 +47,7 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Coverage, tile | 90% of lines and branches | 100% lines, 99.1% branches | tile-r5 `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 85%; top 86.7% and 90% | tile-r5; `make bench` at ab0493d | met |
 | Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r2 `signoff` | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: SIGNOFF FAIL (see `signoff/pending`) | tile-r5; top-r2 | tile met, top not met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: SIGNOFF FAIL, 23 checks passed, 8 failed (see `signoff/pending`) | tile-r5; top-r2 | tile met, top not met |
 
 ## RTL freeze
 
