@@ -225,3 +225,20 @@ and for ``build/xeng_top/bumps.toml``, which the hand-off step did not build. Th
 hand-off step now builds it. The flat-timing step then started the top's routing again,
 which was still running when this record was written, so the clean checkout has no
 verdict on the top.
+
+Mutant survivors
+----------------
+
+At the top the sign-off draw catches 26 of 30 mutants (86.7%) at commit ab0493d. The four
+survivors were each made by hand in scratch copies of the RTL and run through the whole
+bench, and none was caught:
+
+- 7 and 21 turn a bank read cycle into a write. The macro model returns the old word
+  before writing, and the written word is overwritten two cycles later, before any read.
+- 14 leaves one flop of a synchronizer in the configuration crossing without reset. It
+  differs only in the first cycle of the fabric registers' reset, when ``ahb_hreadyout`` is
+  low, so no completed transfer sees it.
+- 19 inverts the next state of one slice's ``lane_b_q`` after an update start. The flop
+  then toggles, but still reads 0 and 1 in the two cycles in which it reaches the macro.
+
+No bench check can see these from the ports, so they remain as survivors.
