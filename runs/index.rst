@@ -229,9 +229,9 @@ verdict on the top.
 Mutant survivors
 ----------------
 
-At the top the sign-off draw catches 26 of 30 mutants (86.7%) at commit ab0493d. The four
-survivors were each made by hand in scratch copies of the RTL and run through the whole
-bench, and none was caught:
+At the top the sign-off draw catches 26 of 30 mutants (86.7%) at commit ab0493d. Survivors
+7, 19 and 21 were made by hand in every slice of scratch copies of the RTL and passed the
+eleven bench runs of that time; survivor 14 was judged from the bus protocol only:
 
 - 7 and 21 turn a bank read cycle into a write. The macro model returns the old word
   before writing, and the written word is overwritten two cycles later, before any read.
