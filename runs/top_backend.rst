@@ -94,3 +94,8 @@ egress registers (76.8 ps against 60 ps), the static drop on VSS (3.47% against 
 north-west corner), gate simulation (the tile model's assertions armed from an all-ones
 start), crossings and structure (entries not yet written), and record (no recorded top
 figures). Each has a row in ``signoff/pending``.
+
+The crossing and structure entries were then written in ``signoff/xeng_top.toml``: four
+synchronizer, qualified-data and reset schemes for the 114 crossings, and the AHB-Lite
+signals that the register file ignores. ``signoff run --only structure,crossings`` on the
+top-r2 files passes both checks.

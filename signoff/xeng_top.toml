@@ -32,6 +32,53 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# AHB-Lite signals that the register file does not use
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register file answers every transfer with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a 32-bit word access whose size, burst, protection and sequential bit are ignored, and no register field lies in the upper half of a word"
+
+# Crossings between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["enable", "running", "u_cfg_cdc.clear_ack_q", "u_cfg_cdc.clear_request_q", "u_cfg_cdc.snapshot_ack_q", "u_cfg_cdc.snapshot_request_q", "u_cfg_cdc.u_drain_late_sync.d", "u_cfg_cdc.u_frame_error_sync.d", "u_cfg_cdc.u_late_sync.d"]
+reason = "two-flop synchronizers: the ENABLE and RUNNING levels, the clear and snapshot handshakes, and the sticky status bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.clear_mask_q"]
+reason = "the clear mask is held in the fabric while the clear request is up, and the core applies it only in the cycle that the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["level1_count_snapshot", "level3_count_snapshot"]
+reason = "the counts are held in the core while the snapshot request is up, and the fabric loads them when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["level1_length", "level3_length", "level1_emit", "level3_emit"]
+reason = "the configuration can be written only while ENABLE is low, and the core copies it at the start, which follows the synchronized ENABLE"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_q"]
+modes = ["func"]
+reason = "the core reset is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.sync_q"]
+modes = ["func"]
+reason = "the fabric reset is released through its reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,7 +14,9 @@ and GDS (run tile-r5), from the working build and from a clean checkout. The top
 `xeng_top` is routed with no router markers, streamed to GDS, and has had a whole sign-off
 run in both modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample
 fan-out nets that the router took round the tile row, and hold, slew, port-register
-skew, VSS drop, gate simulation, crossings and structure items fail (23 checks pass). Every open item is in `signoff/pending`
+skew, VSS drop and gate simulation items fail (23 checks pass). The crossing and
+structure entries that the whole run lacked have since been written and pass on the same
+files. Every open item is in `signoff/pending`
 with its figure, and in the table below. The RTL is frozen (see below).
 
 ![Routed top: four tiles in a row, the eight level-2 and level-3 memories below them with
