@@ -10,14 +10,13 @@ corner (SS, 0.63 V, 100 C).
 ![Routed tile: lanes west, two facing bank columns east (run tile-r5)](runs/pictures/xeng_tile_final.png)
 
 **Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
-and GDS (run tile-r5), from the working build and from a clean checkout. The top
-`xeng_top` is routed with no router markers, streamed to GDS, and has had a whole sign-off
-run in both modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample
-fan-out nets that the router took round the tile row, and hold, slew, port-register
-skew, VSS drop and gate simulation items fail (23 checks pass). The crossing and
-structure entries that the whole run lacked have since been written and pass on the same
-files. Every open item is in `signoff/pending`
-with its figure, and in the table below. The RTL is frozen (see below).
+and GDS (run tile-r5), from the working build and from a clean checkout. The top `xeng_top`
+is routed with no router markers, streamed to GDS, and has had a whole sign-off run in both
+modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample fan-out nets
+that the router took round the tile row, and hold, slew, port-register skew, VSS drop and
+gate simulation items fail (23 checks pass). The crossing and structure entries that the
+whole run lacked have since been written and pass on the same files. Every open item is in
+`signoff/pending` with its figure, and in the table below. The RTL is frozen (see below).
 
 ![Routed top: four tiles in a row, the eight level-2 and level-3 memories below them with
 the fold logic between each pair (run top-r2)](runs/pictures/xeng_top_final.png)
