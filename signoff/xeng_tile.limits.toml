@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # the outline fixed at RTL freeze: 88.992 x 178.200 um, 53% starting utilization
+min = 15858.0
+max = 15859.0

@@ -1,7 +1,7 @@
 # xeng_top: the X-engine with four xeng_tile partitions and eight 256x256 SRAMs
 kind = "block"
 kit = "asap7"
-cells = 32000                  # twice the top's own planned 16,000 cells
+cells = 98000                  # twice the top's own planned 49,000 cells, as corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 2.5              # the top's share of 3% per rail; each tile has 0.5
@@ -74,3 +74,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cmacs_per_cycle"   # FIGURE cmacs_per_cycle, measured at the egress in the workload run
 min = 64.0
+
+[[goal]]
+figure = "die_area_um2"            # the outline fixed at RTL freeze: 429.840 x 358.020 um
+min = 153891.0
+max = 153892.0
