@@ -229,16 +229,37 @@ verdict on the top.
 Mutant survivors
 ----------------
 
-At the top the sign-off draw catches 26 of 30 mutants (86.7%) at commit ab0493d. Survivors
-7, 19 and 21 were made by hand in every slice of scratch copies of the RTL and passed the
-eleven bench runs of that time; survivor 14 was judged from the bus protocol only:
+The sign-off draw simulates the RTL as Yosys reads it, without its assertions, so in the
+draw only the bench and the macro models can catch a mutant. An assertion in a module still
+catches the same change in a bench run, but none can be added while the synthesized
+netlists must stay as they are: any new logic in a module moves the ABC mapping, even when
+synthesis removes it again (one unused variable in ``dump_stream`` took the tile from 20,017
+to 19,985 cells in a scratch synthesis).
 
-- 7 and 21 turn a bank read cycle into a write. The macro model returns the old word
-  before writing, and the written word is overwritten two cycles later, before any read.
-- 14 leaves one flop of a synchronizer in the configuration crossing without reset. It
-  differs only in the first cycle of the fabric registers' reset, when ``ahb_hreadyout`` is
-  low, so no completed transfer sees it.
-- 19 inverts the next state of one slice's ``lane_b_q`` after an update start. The flop
-  then toggles, but still reads 0 and 1 in the two cycles in which it reaches the macro.
+The model of the 256x64 macro therefore checks the level-1 update at the macro's pins: a
+write comes in the cycle after an idle cycle or after a read of the same word. With that
+check the sign-off draw (``signoff run signoff/xeng_top.toml --only mutants`` on commit
+df62c20 with the check added) catches 28 of 30 mutants at the top (93.3%) and 19 of 20 in
+control logic (95%), against 26 and 18 at commit ab0493d. It catches 7 and 21, which turn a
+bank read cycle into a write, and 95, which is 21 in another slice. Made by hand in every
+slice of scratch copies of the RTL, 7 and 21 fail 11 of the 12 bench runs (``idle`` has no
+update). With the old model 7 passes all 12, and 21 is caught only by the slice's own
+assertion that no other cycle writes. The tile's draw
+(``signoff run signoff/xeng_tile.toml --only mutants``) now catches 28 of 30 and 18 of 20
+(93.3% and 90%), since the check also catches survivor 108 of run tile-r5.
 
-No bench check can see these from the ports, so they remain as survivors.
+Two survivors remain at the top. Both were made by hand and pass all 12 bench runs:
+
+- 14 leaves the second flop of the ``LATE`` synchronizer without reset. It differs only in
+  the first cycle of a fabric reset with ``LATE`` set, and there only on ``ahb_hrdata``
+  while ``ahb_hreadyout`` holds a read in its data phase. An AHB master does not sample the
+  data in that cycle, so no check at the ports can see it.
+- 19 inverts the next state of one slice's ``lane_b_q`` after an update start. The select
+  then toggles between updates, but it still holds lane A in T+2 and lane B in T+4, the only
+  cycles in which it reaches a stored word. It changes the macro's write-data pins in read
+  cycles only, and no output depends on them. An assertion on the select in ``bank_slice``
+  would catch it, but would change the synthesized netlist.
+
+In the control draw 106 also survives. It sets bit 3 of ``dump_index_q`` at reset, and every
+dump start loads the index before a read uses it, so no output changes. The draw's proof
+does not decide it within its time limit.

@@ -255,6 +255,21 @@ module xeng_tb;
     cycle <= cycle + 1;
   end
 
+  // Keep the design's assertions off until the first core reset has lasted its minimum length (Interface,
+  // Resets). A start state can raise a module's reset for a cycle or two before the real one arrives, which
+  // arms the module's checks while it still runs unreset.
+  initial begin : assertion_control
+    int low_cycles;
+    $assertoff;
+    low_cycles = 0;
+    while (low_cycles < CORE_RESET_CYCLES) begin
+      @(posedge clk);
+      low_cycles = rst_n ? 0 : low_cycles + 1;
+    end
+    $asserton;
+    $display("[bench] cycle %0d: assertions on after %0d cycles of core reset", cycle, low_cycles);
+  end
+
   // Sample the AHB outputs as the slave's flops see them
   always @(posedge hclk) begin
     hcycle <= hcycle + 1;

@@ -133,7 +133,8 @@ module bank_ctrl
 
   assign busy = (|update_phase_q) | dump_active_q | pin_read_q | out_read_q | word_valid;
 
-  // Arm the checks at the first reset, since the state before it is random
+  // Arm the checks at the first reset, since the state before it is random. A start state can also raise
+  // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin

@@ -99,7 +99,8 @@ module dump_stream
 
   assign busy = (pending_q != 3'd0) | dump_valid;
 
-  // Arm the checks at the first reset, since the state before it is random
+  // Arm the checks at the first reset, since the state before it is random. A start state can also raise
+  // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin

@@ -293,7 +293,8 @@ module cascade (
   assign busy = dump_ready_q || join_valid_q || drain_active_q || drain_data_valid_q
              || (stage1_q | stage2_q | stage3_q | stage4_q | stage5_q | stage6_q) != 4'd0;
 
-  // Arm the checks at the first reset, since the state before it is random
+  // Arm the checks at the first reset, since the state before it is random. A start state can also raise
+  // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin

@@ -165,7 +165,8 @@ module egress_arb (
   assign busy = tvalid_q || level1_count_q != 2'd0 || level3_count_q != 2'd0
              || level1_load_q != '0 || level3_load_q != '0;
 
-  // Arm the checks at the first reset, since the state before it is random
+  // Arm the checks at the first reset, since the state before it is random. A start state can also raise
+  // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin

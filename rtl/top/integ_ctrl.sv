@@ -252,7 +252,8 @@ module integ_ctrl (
   assign level3_count = level3_count_q;
   assign count_update = count_update_q;
 
-  // Arm the checks at the first reset, since the state before it is random
+  // Arm the checks at the first reset, since the state before it is random. A start state can also raise
+  // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
