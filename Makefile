@@ -269,11 +269,97 @@ FLOORPLAN_CASE := tests/cases/floorplan_flipped_bank.tcl
 FLOORPLAN_FINDING := expected MY
 endif
 
-# Hand-off views of both levels: routed databases, GDS, LEF, Liberty for each corner, netlists and SPEF
-.PHONY: handoff
+# Hand-off views of both levels in one folder, with a manifest
+# The levels are built first, each by a make of its own. The views' make keeps ABSTRACT_SOURCE at 6_final, so
+# that the tile's views, which the top's timing views read, are only ever remade from the tile's final database.
+HANDOFF := build/handoff
+HANDOFF_LEVELS := xeng_tile xeng_top
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.odb .gds .lef .v \
+  _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc))
+HANDOFF_INPUTS = build/%/6_final.odb build/%/6_final.spef constraints/%.sdc flow/%.tcl flow/settings.tcl \
+  flow/scripts/common.tcl $(PLATFORM)/.complete
+HANDOFF_TILE_VIEWS := $(addprefix build/xeng_tile/xeng_tile,.lef _SS.lib _TT.lib _FF.lib)
+HANDOFF_SELFTEST := build/handoff_selftest
+
+.PHONY: handoff handoff-views handoff-selftest
 handoff:
+	$(MAKE) platform
 	$(MAKE) finish views LEVEL=xeng_tile
-	$(MAKE) finish views build/xeng_top/bumps.toml LEVEL=xeng_top
+	$(MAKE) finish build/xeng_top/bumps.toml LEVEL=xeng_top
+	$(MAKE) handoff-views
+
+handoff-views:
+	$(MAKE) $(HANDOFF)/manifest.tsv LEVEL=xeng_tile ABSTRACT_SOURCE=6_final
+	flow/scripts/handoff_manifest.sh check $(HANDOFF) $(HANDOFF_LEVELS)
+	flow/scripts/check_withdrawn.sh $(HANDOFF)
+
+# Run one OpenROAD session at a time, since each of the top's holds its whole routed database
+.NOTPARALLEL: $(HANDOFF)/manifest.tsv
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_VIEWS) flow/scripts/handoff_manifest.sh
+	flow/scripts/handoff_manifest.sh write $(HANDOFF) $(HANDOFF_LEVELS)
+
+# Final database, layout and netlist
+$(HANDOFF)/%.odb: build/%/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.gds: build/%/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: build/%/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics at each corner
+# Finishing extracts once with the kit's only rule set, and both corners read that file, so each is a copy of it.
+$(HANDOFF)/%_SS.spef $(HANDOFF)/%_FF.spef: build/%/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $(HANDOFF)/$*_SS.spef
+	cp $< $(HANDOFF)/$*_FF.spef
+
+# Timing views and abstract, each corner in a session of its own
+$(HANDOFF)/%_SS.lib $(HANDOFF)/%_TT.lib $(HANDOFF)/%_FF.lib $(HANDOFF)/%.lef: $(HANDOFF_INPUTS) flow/scripts/abstract.tcl
+	@mkdir -p $(HANDOFF)/logs
+	for corner in SS TT FF; do \
+	  LEVEL=$* DESIGN_JSON=designs/$*.json ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF) \
+	    $(FLOW_OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(HANDOFF)/logs/$*_abstract_$$corner.log | $(PROGRESS); \
+	done
+
+# Constraints of each mode, resolved in a session of that mode
+$(HANDOFF)/%_func.sdc $(HANDOFF)/%_shift.sdc: $(HANDOFF_INPUTS) flow/scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/logs
+	for mode in func shift; do \
+	  LEVEL=$* DESIGN_JSON=designs/$*.json SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
+	    $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/$*_sdc_$$mode.log | $(PROGRESS); \
+	done
+
+# The top's sessions read the tile's abstract and its view at each corner
+$(HANDOFF)/xeng_top_SS.lib $(HANDOFF)/xeng_top_TT.lib $(HANDOFF)/xeng_top_FF.lib $(HANDOFF)/xeng_top.lef \
+  $(HANDOFF)/xeng_top_func.sdc $(HANDOFF)/xeng_top_shift.sdc: $(HANDOFF_TILE_VIEWS)
+
+# Hand-off checks on bad copies of the folder that make handoff wrote
+# The copies are hard links and every changed file is written anew, so the views themselves are never touched.
+handoff-selftest:
+	flow/scripts/handoff_manifest.sh check $(HANDOFF) $(HANDOFF_LEVELS)
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	cp -al $(HANDOFF) $(HANDOFF_SELFTEST)/changed
+	sed 's/-period 1000.0000/-period 2000.0000/' $(HANDOFF)/xeng_tile_func.sdc > $(HANDOFF_SELFTEST)/changed.sdc
+	mv $(HANDOFF_SELFTEST)/changed.sdc $(HANDOFF_SELFTEST)/changed/xeng_tile_func.sdc
+	flow/scripts/expect_failure.sh "xeng_tile_func.sdc: sha256 does not match" $(HANDOFF_SELFTEST)/changed.log \
+	  flow/scripts/handoff_manifest.sh check $(HANDOFF_SELFTEST)/changed $(HANDOFF_LEVELS)
+	cp -al $(HANDOFF) $(HANDOFF_SELFTEST)/missing
+	rm $(HANDOFF_SELFTEST)/missing/xeng_top_FF.lib
+	flow/scripts/expect_failure.sh "xeng_top_FF.lib is missing" $(HANDOFF_SELFTEST)/missing.log \
+	  flow/scripts/handoff_manifest.sh check $(HANDOFF_SELFTEST)/missing $(HANDOFF_LEVELS)
+	cp -al $(HANDOFF) $(HANDOFF_SELFTEST)/withdrawn
+	cat $(HANDOFF)/xeng_tile.v tests/cases/withdrawn_macro.v > $(HANDOFF_SELFTEST)/withdrawn.v
+	mv $(HANDOFF_SELFTEST)/withdrawn.v $(HANDOFF_SELFTEST)/withdrawn/xeng_tile.v
+	flow/scripts/handoff_manifest.sh write $(HANDOFF_SELFTEST)/withdrawn $(HANDOFF_LEVELS) 2> /dev/null
+	flow/scripts/expect_failure.sh "check_withdrawn: FAIL" $(HANDOFF_SELFTEST)/withdrawn.log \
+	  flow/scripts/check_withdrawn.sh $(HANDOFF_SELFTEST)/withdrawn
 
 # Full sign-off: both levels from the checkout to GDS, the sign-off command at each level, and the
 # project's own checks of what it does not measure. Every step runs; the target fails if any did.

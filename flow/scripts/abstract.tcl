@@ -5,6 +5,7 @@ source flow/scripts/common.tcl
 
 set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "4_place"}]
 set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : "SS"}]
+set out_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $build_dir}]
 if {$corner ni {SS TT FF}} {
   error "abstract: unknown corner '$corner', expected SS, TT or FF"
 }
@@ -15,15 +16,25 @@ if {![file exists $odb]} {
 }
 puts "abstract: $top_module from $odb at $corner"
 
+# Swap each hardened tile's slow view for its view at this corner
+# The level's settings name the slow view alone. The kit's memories have a typical view only, used at every corner.
+set corner_macro_libs $macro_libs
+if {[info exists hardened_modules]} {
+  foreach module $hardened_modules {
+    set corner_macro_libs [string map [list ${module}_SS.lib ${module}_$corner.lib] $corner_macro_libs]
+  }
+}
+
 # Read this corner's cells alone
 # With several corners loaded, every view gets the slow corner's clock-to-output and hides hold at the top.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat [corner_libs LVT $corner] [corner_libs SLVT $corner] $macro_libs] {
+foreach lib [concat [corner_libs LVT $corner] [corner_libs SLVT $corner] $corner_macro_libs] {
   read_liberty $lib
 }
+puts "abstract: macro views [join $corner_macro_libs {, }]"
 read_db $odb
 
 # Read the block's constraints without their port drivers
@@ -64,7 +75,8 @@ set_clock_latency -source 0 [all_clocks]
 
 # Timing view
 # The model leaves out the block's derates and uncertainty, so the top applies its own to the arcs once.
-set library $build_dir/${top_module}_$corner.lib
+file mkdir $out_dir
+set library $out_dir/${top_module}_$corner.lib
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $library
 puts "abstract: wrote $library"
 
@@ -88,7 +100,7 @@ if {!$propagated} {
 
 # Physical view, once, from the slow corner's session
 if {$corner eq "SS"} {
-  set lef $build_dir/$top_module.lef
+  set lef $out_dir/$top_module.lef
   write_abstract_lef -bloat_occupied_layers $lef
   puts "abstract: wrote $lef"
 }
