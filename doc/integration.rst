@@ -1,99 +1,358 @@
 Integration notes
 =================
 
-This page is for you if you place ``xeng_top`` on the chip. The block is hardened as a
-whole, with its four tiles inside, and is handed over as a routed database, GDS, abstract,
-timing views, netlist, parasitics and constraints. The ports and registers are in
-:doc:`interface`, and the plan of the block is in :doc:`specification`.
+``xeng_top`` is hardened as one block, with its four ``xeng_tile`` partitions and eight
+256x256 SRAMs inside, and you place it on the chip as a single macro. Samples enter on the
+west edge, visibilities leave on the east edge, and the AHB-Lite port, clocks, resets and
+test pins are on the south edge. What the ports and registers do is given in *Interface*,
+and the plan of the block in the *Canastero-XENG specification*.
+
+Each figure on this page names the run that measured it. Run tile-r5 is the signed-off
+tile. Run top-r2 is the routed top, which has not passed sign-off, so its figures will
+change when the top is routed again. Times are at SS (0.63 V, 100 C) unless a row says
+otherwise.
+
+.. figure:: ../runs/pictures/xeng_top_units.png
+   :width: 100%
+
+   Standard cells of the top by unit, without routing (run top-r2).
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout, into ``build/``:
+``make handoff`` builds both levels from the checkout to GDS and gathers their views in
+``build/handoff/``. A manifest in that folder lists every file with its level,
+its corner or mode, its size and its checksum. Each view is made as follows:
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 14 68
 
    * - View
-     - File
+     - Corners, modes
+     - How it is made
    * - Routed database
-     - ``build/xeng_top/6_final.odb`` and ``build/xeng_tile/6_final.odb``
+     -
+     - The finishing stage's OpenROAD database, with fill cells
    * - GDS
-     - ``build/xeng_top/6_final.gds``, with the tile's GDS merged
-   * - Abstract
-     - ``build/xeng_top/xeng_top.lef`` (the tile's is ``build/xeng_tile/xeng_tile.lef``)
-   * - Timing views
-     - ``build/xeng_top/xeng_top_SS.lib``, ``_TT.lib`` and ``_FF.lib``, one corner each
-   * - Netlist
-     - ``build/xeng_top/6_final.v``
-   * - Parasitics
-     - ``build/xeng_top/6_final.spef``
-   * - Constraints
-     - ``constraints/xeng_top.sdc``, mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+     -
+     - Streamed by KLayout from the final DEF with the kit's cell layouts. The top's GDS has
+       the tile's GDS merged. The kit ships no layout for its SRAM models, so the 40 SRAMs
+       are empty cells.
+   * - LEF abstract
+     -
+     - Written from the final database in the SS session. It blocks every layer that the
+       block uses over the whole outline.
+   * - Liberty
+     - SS, TT, FF
+     - Written with OpenROAD's ``write_timing_model`` from the final database, with
+       propagated clocks and extracted parasitics. Each corner is written in a session of
+       its own, from the block's constraints without their port driving cells.
+   * - Verilog netlist
+     -
+     - Written at finishing, without fill and tap cells. The top's netlist instantiates
+       ``xeng_tile``, whose netlist is the tile's own.
+   * - SPEF
+     - SS, FF
+     - One extraction with the kit's only rule set, so both corners' files hold the same
+       parasitics.
+   * - SDC
+     - ``func``, ``shift``
+     - The block's constraints as the timer holds them on the routed database, one file for
+       each mode, with each port budget tied to its reference register (see below).
 
-The top's clock tree is not closed yet, so its views are not of hand-off quality until the
-README's status says so. The tile's views are built from its routed database.
+The Liberty views carry no derate and no clock uncertainty, so you apply your own once.
+A driving cell on the clock port would add about 25 ps to every arc, which your clock tree
+would then count again, so the views are written without one. Drive the block's ports from
+your own cells.
 
-The timing views are written from constraints without a driving cell on the clock port,
-each corner in a session of its own, so that the fast view keeps the fast clock-to-output
-times. Add your own driver when you time the block in the chip.
+The hand-off folder has not been built from run top-r2, and the top's abstract and timing
+views have not been written yet. The tile's views are those of run tile-r5.
 
-The SRAM macros are the kit's 256x64 and 256x256 models, whose only timing view is typical.
-Every figure that rests on them is an estimate, and the constraints derate them by 10%.
-The technology set-up (``make platform``) builds a run-time copy of the ASAP7 platform
-without the withdrawn 256x128 macro, and the build fails if any source or built file names
-it.
+Clock latency
+-------------
 
-Placement in the chip
----------------------
+The timing views count every arc from the clock pin. The block's clock tree is inside
+them, with no source latency, and the views also give its insertion as the clock tree
+path of ``clk`` and ``hclk``, which your clock tree tool can balance to.
 
-The outline is 429.840 x 358.020 um. Signals use M1 to M7. M8 and M9 carry the supply
-mesh, with straps of 1.6 um at an 8 um pitch for each net, so you feed the block from bumps
-or a chip mesh above it on M9. The block was analysed with bumps at a 50 um pitch on each
-rail. The static drop limit of 3% for each rail is shared as 0.5% inside a tile and 2.5% at
-the top, so the chip grid above the block must add nothing that counts against it.
+The port budgets count from the clock edge at the block's own registers, taken at the
+register nearest the mean arrival. You meet a budget when your register at the other end
+of the path is clocked together with the block's registers, that is, one mean arrival after
+the edge at the block's clock pin.
 
-Pins sit on the edges that face their neighbours: samples (``smp_*``) on the north part of
-the west edge, egress (``eg_*``) on the east edge, and the AHB port, clocks, resets and
-test pins on the south edge.
+.. table:: Clock arrival from the block's clock pins
 
-Clocks and resets
------------------
+   ================================================  ========  ========  ========  ==========================
+   Figure                                            SS        TT        FF        Run
+   ================================================  ========  ========  ========  ==========================
+   ``clk``, mean arrival at the top's registers      408.3 ps  318.9 ps  267.5 ps  top-r2, ``signoff`` clocks
+   ``hclk``, mean arrival at the top's registers     99.2 ps   78.4 ps   66.9 ps   top-r2, ``signoff`` clocks
+   ``clk``, latest sink (limit 595 ps)               494.1 ps  not run   345.9 ps  top-r2 and tile-r5, flat
+   ``clk``, spread of the sinks (limit 100 ps)       78.2 ps   not run   75.0 ps   top-r2 and tile-r5, flat
+   ================================================  ========  ========  ========  ==========================
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 250 MHz, asynchronous to each other. Both must run
-while their resets are held. ``rst_n`` must be held for at least 16 ``clk`` cycles and
-``hresetn`` for at least 8 ``hclk`` cycles. Either can be asserted at any time and
-released in any order, since each is synchronized inside the block.
+The ``clk`` sinks include the 40 SRAM clock pins. ``clk`` and ``hclk`` are asynchronous.
+Every crossing between them ends in a two-flop synchronizer or in data held behind one,
+and the block's constraints bound each crossing path to 1.0 ns with no hold check.
 
-Port timing
------------
+Port budgets
+------------
 
-The budgets are the block's share of each interface. They are given against the mean clock
-arrival at the block's port registers, so the chip's clock must arrive at the ``clk`` pin
-with the latency that the timing views assume.
+A budget is the share of the path that lies outside the block. On an input it runs from
+the clock edge at the reference register to the data at the pin, and on an output from the
+pin to the capturing edge. Every minimum is 0 ps. In the block's runs each input is driven
+by ``BUFx2_ASAP7_75t_L`` and each output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 12 24 24
 
    * - Ports
      - Clock
-     - Outside the block
-   * - ``smp_*``
+     - ``func``
+     - ``shift``
+   * - ``smp_data``, ``smp_valid``, ``smp_pass`` in
      - ``clk``
-     - 450 ps on inputs
-   * - ``eg_*``
+     - 450 ps
+     - 2.0 ns
+   * - ``eg_tready`` in, and ``eg_tdata``, ``eg_tuser``, ``eg_tlast``, ``eg_tvalid`` out
      - ``clk``
-     - 500 ps on outputs and on ``eg_tready``
-   * - ``ahb_*``
+     - 500 ps
+     - 2.0 ns
+   * - ``ahb_*`` in and out
      - ``hclk``
-     - 1.8 ns on inputs and outputs
+     - 1.8 ns
+     - 2.0 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 200 ps
+     - 2.0 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``hclk``
+     - 800 ps
+     - 2.0 ns
+   * - ``rst_n``, ``hresetn``
+     - none
+     - 1.0 ns to the reset synchronizer, no hold check
+     - 2.0 ns, on ``clk`` and ``hclk`` respectively
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1, 2.0 ns on ``clk``
 
-Test
+The sample, egress, AHB and ``shift`` budgets and the 1.0 ns reset bound are limits of the
+specification. The scan ports carry nothing in ``func``, and the block's own constraints
+time them there at a fifth of their clock's period. Inside the block the constraints take 30 ps of setup uncertainty on
+``clk``, 100 ps on ``hclk`` and 8 ps of hold uncertainty on both.
+
+Resets
+------
+
+Both clocks must run while a reset is held. Each reset is synchronized inside the block,
+so it can be asserted in any cycle and released in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum length
+     - Asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Resets the core and the tiles and discards every integration and every word in
+       flight. The fabric registers keep their values.
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - Resets the registers, so ``ENABLE`` falls and the core stops as after a write of 0.
+       The core's counts and sticky bits are kept.
+
+The full behaviour, with the handshakes and the first accepted transfer, is in the Resets
+section of *Interface*. The 16 cycles cover the longest reset path in the block, which is
+derived in the Resets section of the *Canastero-XENG specification*. In ``shift`` the
+reset synchronizers are bypassed and each reset comes straight from its pin.
+
+Scan
 ----
 
-In ``shift``, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz. The
-block has 21 chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 15 are the four chains of
-tiles 0 to 3, chains 16 to 19 the top's core flops and chain 20 its fabric flops. The scan
-flops of ASAP7 have only an inverted output, so a chain inverts the data at every odd
-position. Synchronizer flops are not in the chains. Hold both test pins at 0 in the
-functional mode.
+The block has 21 chains, each from ``scan_in[k]`` to ``scan_out[k]``. To shift, hold
+``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz. The clock gates are then
+held open and the reset synchronizers bypassed. Hold both pins at 0 in ``func``.
+
+==========  ===================================  ========  ======  =======
+Chains      Flops                                Clock     Length  Run
+==========  ===================================  ========  ======  =======
+0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r5
+16 to 19    the top's core flops                 ``clk``   2,038   top-r2
+20          the top's fabric flops               ``hclk``  119     top-r2
+==========  ===================================  ========  ======  =======
+
+Every scan flop passes on its inverted output, so a chain of odd length (chain 20) delivers
+its input inverted. Synchronizer flops are in no chain. The chains are stitched by
+location in the layout, so their lengths can change at each placement of the top.
+``make scan-shift`` shifted every chain of the routed netlists of runs tile-r5 and top-r2
+and found all 21 correct. No capture cycle and no test patterns have been run.
+
+Power
+-----
+
+The supply pins are the VDD and VSS straps on M9, 1.6 um wide at an 8 um pitch for each
+net. M8 carries the same mesh across them, and nothing else uses M8 or M9. The block was
+analysed with bumps at a 50 um pitch on each rail, with the VSS bumps offset by half a
+pitch in both directions. Each bump is modelled as source points where its net's M8 and M9
+straps cross under its 16 um pad. ``flow/xeng_top/bumps.tcl`` finds the points on the
+top's grid and writes them to ``signoff/xeng_top.bumps.toml``, which gives 63 VDD bumps
+with 180 points and 48 VSS bumps with 192 points (run top-r2).
+
+The static drop limit of 3% per rail (18.9 mV) is shared as 0.5% inside a tile, measured
+from the tile's M6 supply pins, and 2.5% at the top. The analysis holds every bump point
+at the ideal supply, so the limit leaves nothing for drop in your bumps or grid above the
+block.
+
+===================  =====  ================  ===============================
+Level                Limit  VDD               VSS
+===================  =====  ================  ===============================
+Tile (run tile-r5)   0.5%   0.41% (2.86 mV)   0.34% (2.40 mV)
+Top (run top-r2)     2.5%   2.15% (15.0 mV)   3.47% (24.3 mV), over the limit
+===================  =====  ================  ===============================
+
+=============================================  ==========================  ==========================================
+Power                                          Value                       Run
+=============================================  ==========================  ==========================================
+Standard cells at full load, SS                65.70 mW                    ``make idle-power`` on tile-r5 and top-r2
+Standard cells idle, SS                        5.60 mW (8.52%, limit 15%)  ``make idle-power`` on tile-r5 and top-r2
+SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r5 and top-r2
+Whole block on the bench's workload run, TT    304.9 mW                    top-r2, ``signoff`` power
+=============================================  ==========================  ==========================================
+
+Idle means ``ENABLE`` low with both clocks running and samples arriving. The sign-off
+figure counts each tile at the 50.22 mW of its own run (tile-r5).
+
+Outline and pins
+----------------
+
+The outline is 429.840 x 358.020 um, and each tile is 88.992 x 178.200 um. Both are
+fixed. From north to south the block holds the 20 um sample strip, the row of four tiles at
+a 99.36 um pitch with 10.368 um channels between them, a 30 um join strip, the row of four
+level-2 and level-3 SRAM pairs facing each other across 30 um fold channels, and the AHB
+strip along the south edge. The 30 um at the east end of the tile row is the egress strip.
+Signals are routed on M2 to M7, and M1 holds only the cells' pins.
+
+.. list-table:: Pins (run top-r2)
+   :header-rows: 1
+   :widths: 50 12 10 28
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``smp_data``, ``smp_valid``, ``smp_pass``
+     - west
+     - M4
+     - y = 247.0 to 355.8 um
+   * - ``eg_*``
+     - east
+     - M4
+     - y = 41.9 to 156.8 um
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_in[20]``, ``scan_out[20]``
+     - south
+     - M5
+     - x = 2.7 to 142.6 um
+   * - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
+     - south
+     - M5
+     - x = 211.9 to 217.9 um
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - south
+     - M5
+     - x = 288.3 to 426.1 um
+
+The north edge has no pins. Each pin is 0.024 x 0.24 um on a routing track at the die
+edge. The block uses every layer from M1 to M9 and its abstract blocks them all over the
+whole outline, so you can route nothing across the block and place no cells inside it.
+The block's runs assume no keep-out outside the outline.
+
+Timing the block flat
+---------------------
+
+The views time each tile through its Liberty view. To time the block flat, with each
+tile's netlist and parasitics linked inside the top, run::
+
+    make flat-timing LEVEL=xeng_top
+
+The target runs OpenSTA on the final netlists and SPEF of both levels, in a session of its
+own for each corner (SS, FF) and mode (``func``, ``shift``), with the top's constraints on
+the built clock tree. It reports the insertion and spread of ``clk`` and ``hclk`` over
+every register and SRAM clock pin and the worst setup and hold, and it fails when the
+``clk`` insertion is over 595 ps, the spread over 100 ps or a slack negative. To time
+other files, such as those of the hand-off folder, set ``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and ``FLAT_TILE_SPEF``.
+
+.. table:: Flat timing (runs tile-r5 and top-r2)
+
+   ==================  ===========  ==========
+   Corner and mode     Setup worst  Hold worst
+   ==================  ===========  ==========
+   SS ``func``         -2,469.0 ps  +7.0 ps
+   SS ``shift``        +785.8 ps    -52.9 ps
+   FF ``func``         -2,026.8 ps  -24.4 ps
+   FF ``shift``        +888.2 ps    -33.8 ps
+   ==================  ===========  ==========
+
+Estimates and partial checks
+----------------------------
+
+The kit's SRAM models have a typical timing view only. Every figure on a path through an
+SRAM at SS or FF is therefore an estimate: the tile's bank add, the level-2 and level-3
+reads and writes, and the arcs of the timing views that contain them. The constraints
+derate the SRAMs by 10% either way. SRAM power is only what their Liberty views state, and
+the drop analysis counts 2 mW for each 256x64 and 6 mW for each 256x256, so the power
+figures and the drops above are estimates too.
+
+At the top, ``signoff`` times each tile through its Liberty view, counts its power at the
+figure of run tile-r5 and traces LVS to the tile's pins without looking inside. Only
+``make flat-timing`` times through the tiles' own netlists. The tile passed its own LVS in
+run tile-r5.
+
+Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r2
+and on 36 of the tile's 162 in run tile-r5, and it does not judge the rules that the kit's
+own blocks break too (18 rules at the top, 10 at the tile). The kit has no LVS deck, so LVS
+traces metal and vias to the cells' pins and extracts no devices. The kit has no antenna
+rules, so antenna was not checked. Equivalence was checked with ``scan_en`` and
+``test_mode`` at 0 only.
+
+Open items
+----------
+
+The top is not signed off. Its open items, from ``signoff/pending``, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - State in run top-r2
+   * - Setup
+     - -2.469 ns at SS in ``func`` on 76 endpoints, on sample fan-out nets that the router
+       took round the tile row
+   * - Hold and removal
+     - Hold -24.4 ps at FF on 171 scan paths into the sample fan-out. Removal -48.6 ps at SS
+       in ``shift`` from ``rst_n`` to the core reset synchronizer.
+   * - Slew and load
+     - 142 pins over the 320 ps slew limit at SS (worst 2.393 ns) and one output at
+       103.5 fF against 92.16 fF, all on the detoured sample nets
+   * - Clocks
+     - Port-register skew 51.0 ps at SS (54.9 ps at FF) against 50 ps. Clock slew 76.8 ps
+       at TT on five egress registers against 60 ps.
+   * - Static drop
+     - VSS 3.47% at the north-west corner against 2.5%
+   * - Gate simulation
+     - 0 of 24 runs pass. Started from all ones, the tile model's assertions fire before
+       the bench's first reset.
+   * - Recorded figures
+     - The top's figures are recorded once its sign-off run is clean.
+   * - Flat timing
+     - Fails on setup and hold, as in the table above
+   * - Clean checkout
+     - ``make signoff`` from a clean checkout has given no verdict on the top
