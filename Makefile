@@ -37,7 +37,9 @@ OPENROAD_COMMON := $(SETTINGS) flow/scripts/common.tcl
 LEVEL_PDN := flow/$(LEVEL)/pdn.tcl
 LEVEL_ROUTE := $(wildcard flow/$(LEVEL)/route.tcl)
 LEVEL_CTS := $(wildcard flow/$(LEVEL)/cts.tcl)
-LEVEL_FLOORPLAN := $(filter-out $(LEVEL_PDN) $(LEVEL_ROUTE) $(LEVEL_CTS),$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
+# Level scripts that the floorplan does not read: the bump sources, the drop estimate and the ECO settings
+LEVEL_LATER := $(wildcard $(addprefix flow/$(LEVEL)/,bumps.tcl ir.tcl eco.tcl))
+LEVEL_FLOORPLAN := $(filter-out $(LEVEL_PDN) $(LEVEL_ROUTE) $(LEVEL_CTS) $(LEVEL_LATER),$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) $(SETTINGS) flow/scripts/1_synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.nonscan $(SDC) $(OPENROAD_COMMON) \
   flow/scripts/2_floorplan.tcl flow/scripts/scan_swap.tcl $(LEVEL_FLOORPLAN)

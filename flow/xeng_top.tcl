@@ -54,7 +54,7 @@ set join_strip 30.0
 set fold_channel 30.0
 set egress_strip 30.0
 set level_outline_script flow/xeng_top/outline.tcl
-set level_floorplan_scripts {flow/xeng_top/macros.tcl flow/xeng_top/pins.tcl}
+set level_floorplan_scripts {flow/xeng_top/macros.tcl flow/xeng_top/pins.tcl flow/xeng_top/regions.tcl}
 
 # Routing
 # M1 is left to the cells' own pins; signals use M2 to M7, and M8 and M9 carry the supply mesh.

@@ -22,7 +22,7 @@ if {$scan_enable_term eq "NULL"} {
 }
 set scan_enable_net [$scan_enable_term getNet]
 
-# Swap each flop in place, keeping its name and nets
+# Swap each flop in place, keeping its name, nets and placement group
 # scan_replace fails on this kit, so the swap is made here: DFFHQN to SDFH of the same drive and QN polarity.
 set db [ord::get_db]
 set swapped 0
@@ -39,8 +39,12 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $old_master]] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

@@ -45,9 +45,11 @@ proc spread_pins {names edge from to} {
   puts [format "pins: %3d on the %s edge from %.1f to %.1f um, pitch %.3f um" $count $edge $from $to $pitch]
 }
 
-# Samples on the west edge, from the sample strip down to the middle of the tiles
+# Samples on the west edge, from the sample strip down a quarter of the tile height
+# The port registers sit in the strip's west end, so every sample pin below the strip adds a net to the west
+# strip, which also carries the first tile's 256 sample nets.
 set sample_ports [top_ports {smp_*}]
-spread_pins $sample_ports west [expr {$tile_y + $tile_height / 2}] [expr {$die_height - 2.0}]
+spread_pins $sample_ports west [expr {$tile_y + 0.75 * $tile_height}] [expr {$die_height - 2.0}]
 
 # Egress on the east edge, level with the join strip and the memory row
 set egress_ports [top_ports {eg_*}]
