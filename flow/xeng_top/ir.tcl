@@ -8,8 +8,6 @@ set ir_stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "4_place"
 set supply_voltage 0.63
 set ir_drop_share_pct 2.5
 set ram_mw 6.0
-set tile_ram_mw [expr {8 * 2.0}]
-set tile_ram_area [expr {16.72 * 42.0}]
 open_stage $build_dir/$ir_stage.odb
 set_parasitics_estimate
 estimate_parasitics -placement
@@ -33,9 +31,23 @@ foreach inst [$block getInsts] {
 set mw_per_um2 [expr {$cell_mw / $cell_area}]
 puts [format "ir: top cells %.2f mW on %.1f um2, %.4f mW/um2" $cell_mw $cell_area $mw_per_um2]
 
+# Tile power from the tile's own sign-off record
+# Take the tile's recorded power, as sign-off does, because an estimate from the top's cell density read
+# 19.3 mW against the tile's 50.2 mW and hid most of the top's drop.
+set tile_mw ""
+set handle [open runs/signoff.csv]
+while {[gets $handle line] >= 0} {
+  lassign [split $line ,] name figure value
+  if {$name eq "xeng_tile" && $figure eq "power_mw"} {
+    set tile_mw $value
+  }
+}
+close $handle
+if {![string is double -strict $tile_mw]} {
+  error "ir: runs/signoff.csv has no power_mw figure for xeng_tile"
+}
+
 # Macro power: 6 mW for each level-2 and level-3 memory
-# A tile is estimated as 2 mW for each of its eight memories, and its cells at the top logic's power per
-# unit of cell area; its cell area is the area of its timing view less that of its memories.
 set macro_mw 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,10 +56,8 @@ foreach inst [$block getInsts] {
       set power_mw $ram_mw
     }
     xeng_tile {
-      set view_area [get_property [get_lib_cells */xeng_tile] area]
-      set tile_cell_area [expr {$view_area - 8 * $tile_ram_area}]
-      set power_mw [expr {$tile_ram_mw + $mw_per_um2 * $tile_cell_area}]
-      puts [format "ir: %s estimated at %.2f mW, %.1f um2 of cells" [$inst getName] $power_mw $tile_cell_area]
+      set power_mw $tile_mw
+      puts [format "ir: %s at %.2f mW, the tile's sign-off record" [$inst getName] $power_mw]
     }
     default {
       continue
