@@ -6,7 +6,7 @@ plan, and a second set of cases was read from the plan later. Each finding below
 shown with a concrete failing case. The specification carries every fix. The last column
 names the test or run that covers the finding, and the status says whether that test
 exists and passes today. Findings D1 to D3 came later, from layout runs and from the
-bench.
+bench, and P1 to P5 from the first whole sign-off run of the routed top (run top-r2).
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,53 @@ bench.
      - high
      - The root gate stays open for the cycle after ``run`` falls.
      - Bench run ``stop_idle``
+   * - P1
+     - Run top-r2 lost 2.4 ns of setup on the sample fan-out between global routing and the
+       reroute after repair. The placer had put each tile's stage G and the trunk's buffers
+       halfway down the channels, level with the tiles' sample pins. Over a tile only M7
+       (north and south) is free, so every trunk hop went up one channel and down the next,
+       which filled the channel mouths (469 nets across channel 1 at y = 335 um), and the
+       repair's new segments went round the tile row (about 500 um between pins 70 um apart).
+     - high
+     - The port data registers are fenced in the north strip's west end, the first tile's
+       stage G in the west strip beside its pins, and every other tile's stage G in its
+       channel mouth, so that the trunk runs along the north strip and drops once into each
+       channel. The sample pins moved up to the top quarter of the tile height.
+     - Run top-r3 and its record of the sample fan-out; ``signoff`` slack and electrical
+   * - P2
+     - After routing, hold missed by 24.4 ps at FF on scan paths into the sample fan-out,
+       and in ``shift`` the core reset synchronizer missed removal by 48.6 ps at SS: its
+       clock arrives 46 ps after the ports' mean, and ``rst_n`` has only its port buffer.
+     - high
+     - A timing ECO stage on the routed database, built by make, repairs slew, setup and
+       hold on extracted parasitics in ``func``, then hold in ``shift``, and puts delay cells
+       ahead of each reset pin that misses removal. Only new and changed cells move, and
+       only their nets are routed again.
+     - ``make eco``; ``signoff`` slack at SS and FF in both modes; ``make flat-timing``
+   * - P3
+     - The port-register skew at ``clk`` was 51.0 ps at SS against 50 ps, with the sample
+       port's registers spread along 180 um of the west edge. Five egress registers saw
+       77 ps of clock slew at TT against 60 ps, on a leaf wire of 85 um.
+     - medium
+     - The sample port's data registers share one fence in the north-west corner. Clock
+       wires are cut at 60 um after the tree is built.
+     - ``signoff`` clocks
+   * - P4
+     - VSS dropped 3.47% at the north-west corner against the top's 2.5% share, while the
+       own estimate read 1.29%. The estimate ran on the placed top with a tile power of
+       19 mW (50 mW in the tile's record), and the west strip had one ground strap on M5,
+       at the die edge, 8 um from the cells beside the tile. Moving the bumps at their 50 um
+       pitch reached only 3.1%.
+     - high
+     - The M5 and M6 straps stand at 5.4 um for each net. The estimate takes the tile's
+       power from its sign-off record.
+     - ``signoff`` ir; ``make ir``; the run record of the top's static drop
+   * - P5
+     - The top's gate-level runs failed 0 of 24: from an all-ones start a module's reset is
+       raised for a cycle by the start state, which armed the tile model's checks while it
+       still ran unreset.
+     - medium
+     - The bench keeps every assertion off until the core reset has been low for its
+       minimum length of 16 cycles.
+     - ``signoff`` gatesim at both levels (24 of 24 runs each on the top-r2 and tile-r5
+       netlists)

@@ -239,7 +239,7 @@ to 19,985 cells in a scratch synthesis).
 The model of the 256x64 macro therefore checks the level-1 update at the macro's pins: a
 write comes in the cycle after an idle cycle or after a read of the same word. With that
 check the sign-off draw (``signoff run signoff/xeng_top.toml --only mutants`` on commit
-df62c20 with the check added) catches 28 of 30 mutants at the top (93.3%) and 19 of 20 in
+b883f1f, which added the check) catches 28 of 30 mutants at the top (93.3%) and 19 of 20 in
 control logic (95%), against 26 and 18 at commit ab0493d. It catches 7 and 21, which turn a
 bank read cycle into a write, and 95, which is 21 in another slice. Made by hand in every
 slice of scratch copies of the RTL, 7 and 21 fail 11 of the 12 bench runs (``idle`` has no

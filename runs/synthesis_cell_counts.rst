@@ -28,9 +28,11 @@ Yosys ``stat`` after mapping to the LVT cells (commits 544b118 and 17b6280).
      -
      - 40
 
-The tile is 15% under its plan. The top's own logic is three times its plan, and it is
-close to the sign-off bar of 48,000 synthesized cells (1.5 times the specification's
-32,000). Two causes were measured:
+The tile is 15% under its plan. The top's own logic is three times its plan of 16,000, and
+it came close to the sign-off bar of that time (48,000 synthesized cells, 1.5 times the
+specification's ceiling of 32,000). The specification's plan for the top's own logic is now
+49,000 cells, the figure of this synthesis, and its ceiling is twice that (98,000 cells, a
+sign-off bar of 147,000). Two causes of the growth were measured:
 
 - The fold pipeline keeps five 256-bit registers in each of the four fold channels (beat,
   level-2 data, level-3 data, level-2 sum, level-3 sum), plus the join register and two
