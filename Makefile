@@ -121,11 +121,19 @@ BACK_END_COMMON := $(OPENROAD_COMMON) flow/scripts/timing.tcl $(SDC) $(BACK_END_
 CTS_SCRIPT := $(or $(LEVEL_CTS),flow/scripts/5_cts.tcl)
 CTS_INPUTS := $(BUILD)/4_place.odb $(BACK_END_COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $(LEVEL_ROUTE)
-FINISH_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/7_finish.tcl flow/scripts/stream_gds.py
 
-.PHONY: cts route finish views
+# A level with ECO settings of its own gets a timing ECO on its routed database, in func and then in shift,
+# and finishing starts from the ECO's database.
+LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
+FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco,6_route)
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
+FINISH_INPUTS := $(BUILD)/$(FINISH_SOURCE).odb $(BACK_END_COMMON) flow/scripts/7_finish.tcl flow/scripts/stream_gds.py
+export FINISH_SOURCE
+
+.PHONY: cts route eco finish views
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/$(FINISH_SOURCE).odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.gds
 	$(MAKE) abstract ABSTRACT_SOURCE=6_final
@@ -134,8 +142,10 @@ $(STAMPS)/5_cts.sha256: STAGE_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/5_cts.sha256: $(BUILD)/4_place.odb
 $(STAMPS)/6_route.sha256: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/6_route.sha256: $(BUILD)/5_cts.odb
+$(STAMPS)/6_eco.sha256: STAGE_INPUTS = $(ECO_INPUTS)
+$(STAMPS)/6_eco.sha256: $(BUILD)/6_route.odb
 $(STAMPS)/7_finish.sha256: STAGE_INPUTS = $(FINISH_INPUTS)
-$(STAMPS)/7_finish.sha256: $(BUILD)/6_route.odb
+$(STAMPS)/7_finish.sha256: $(BUILD)/$(FINISH_SOURCE).odb
 
 $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha256
 	@mkdir -p $(LOGS)
@@ -144,6 +154,13 @@ $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha256
 $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256
 	@mkdir -p $(LOGS)
 	$(FLOW_OPENROAD) flow/scripts/6_route.tcl 2>&1 | tee $(LOGS)/6_route.log | $(PROGRESS)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco.sha256
+	@mkdir -p $(LOGS)
+	ECO_SOURCE=6_route ECO_TARGET=6_eco_func SIGNOFF_MODE=func $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco_func.log | $(PROGRESS)
+	ECO_SOURCE=6_eco_func ECO_TARGET=6_eco SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco_shift.log | $(PROGRESS)
 
 # The final database, its DEF, netlist and parasitics, then the GDS streamed from the DEF
 $(BUILD)/6_final.odb: $(STAMPS)/7_finish.sha256

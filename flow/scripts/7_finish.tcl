@@ -6,7 +6,8 @@ source flow/scripts/timing.tcl
 stage_start 7_finish
 
 set ::clock_tree_built 1
-open_stage_corners $build_dir/6_route.odb
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_route"}]
+open_stage_corners $build_dir/$finish_source.odb
 set_propagated_clock [all_clocks]
 
 # Cells before fill

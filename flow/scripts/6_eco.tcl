@@ -1,0 +1,162 @@
+# Timing ECO on the routed database
+
+source flow/settings.tcl
+source flow/scripts/common.tcl
+source flow/scripts/timing.tcl
+set eco_source $::env(ECO_SOURCE)
+set eco_target $::env(ECO_TARGET)
+set mode $::env(SIGNOFF_MODE)
+stage_start "6_eco $mode"
+
+# Open the routed database in this pass's mode
+set ::clock_tree_built 1
+open_stage_corners $build_dir/$eco_source.odb
+set_parasitics_estimate
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+
+# Extracted parasitics at both corners
+proc read_extracted {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+read_extracted $eco_target.before
+
+# Async pin checks at one corner, worst first: {pin slack}
+proc removal_misses {corner margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    if {![regexp {^(RESETN|SETN|RESET|SET)$} [get_property $pin lib_pin_name]]} continue
+    lappend misses [list [get_full_name $pin] [get_property $path slack]]
+  }
+  return $misses
+}
+
+# Figures of this pass
+proc report_eco {title} {
+  global build_dir eco_target
+  utl::teeFileBegin $build_dir/$eco_target.$title.rpt
+  puts "6_eco: $title, mode $::mode, extracted parasitics"
+  report_corner_slack
+  foreach corner {slow fast} {
+    puts "removal $corner: [llength [removal_misses $corner 0]] pins below 0"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  utl::teeFileEnd
+}
+report_eco before
+
+# Snapshot the placement, so that only new and changed cells move and only their nets are routed again
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted parasitics
+# Changed nets take global-route parasitics meanwhile. In func the slews, setup and hold are repaired, in shift
+# hold alone. The scan enable is held by case analysis, which repair leaves alone, so the hold is lifted while
+# its slew is repaired.
+global_route -start_incremental
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports $test_ports]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports $test_ports]
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Delay cells ahead of each asynchronous reset pin that misses removal
+# repair_timing times setup and hold only. A reset pin gets a chain of delay cells on its own branch, one at a
+# time, until it meets the margin at both corners.
+set delay_index 0
+for {set round 0} {$round < 8} {incr round} {
+  set misses [concat [removal_misses slow $eco_hold_margin] [removal_misses fast $eco_hold_margin]]
+  if {![llength $misses]} break
+  foreach pin [lsort -unique [lmap miss $misses {lindex $miss 0}]] {
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
+      -buffer_name eco_removal_delay_$delay_index -net_name eco_removal_net_$delay_index
+    incr delay_index
+  }
+  estimate_parasitics -global_routing
+}
+puts "6_eco: $delay_index delay cells on reset pins"
+
+# Legalize only what changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+puts "6_eco: [llength $changed] cells added or changed"
+
+# Route the nets of every changed cell again
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+global_route -end_incremental
+puts "6_eco: [dict size $rerouted] nets to route again"
+
+# Detailed route
+# A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
+# are removed too and the router runs again.
+set routed 0
+for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
+  if {[catch {detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    if {![regexp {DRT-1231} $message] || ![regexp {net (\S+)} $message -> stuck]} {
+      error $message
+    }
+    puts "6_eco: $message; routing $stuck again"
+    set net [$block findNet $stuck]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    set routed 1
+  }
+}
+if {!$routed} {
+  error "6_eco: detailed route did not finish"
+}
+set violations [detailed_route_num_drvs]
+puts "6_eco: $violations routing violations left"
+if {$violations > 0} {
+  error "6_eco: $violations routing violations after the ECO"
+}
+
+# Figures after the ECO, on fresh parasitics
+write_db $build_dir/$eco_target.odb
+read_extracted $eco_target.after
+report_eco after
+stage_done
