@@ -118,8 +118,7 @@ shape that can be routed:
 - the port's 256 data registers in the strip north of the tiles, at its west end;
 - the first tile's stage G in the west strip, against the tile's halo and level with its
   sample pins;
-- each other tile's stage G in its channel mouth: the strip above the channel and the
-  channel's top 24 um.
+- each other tile's stage G in the strip above its channel.
 
 The trunk then runs east along the north strip and drops once into each channel, where 256
 nets go down to the tile's pins. Each flop's output inverter joins its flop's fence, a
@@ -129,16 +128,17 @@ the top quarter of the tile height (291.3 to 356.0 um), so that fewer of them se
 the west strip. The placement groups now survive the scan flop swap, which had replaced
 each flop without its group.
 
-Three placements were needed to get there:
+Getting there took these runs (slow corner; placement with ideal clocks):
 
-.. list-table:: Placement with the fences (top-p3 to top-p5, slow corner, ideal clocks)
+.. list-table::
    :header-rows: 1
 
    * - Run
-     - Fences
+     - Fences and pins
      - Result
    * - top-p3
-     - data and control registers, port valid and pass flops; G0 fence across the west strip
+     - data and control registers, the port's valid and pass flops; stage G of tile 0
+       across the whole west strip
      - detailed placement failed on 217 cells: the flops' output inverters and the port
        buffers had no legal site outside the fences
    * - top-p4
@@ -146,11 +146,51 @@ Three placements were needed to get there:
      - detailed placement failed on three scan-enable buffers (BUFx12f and larger) inside
        the west strip's fence, too wide for the columns
    * - top-p5
-     - as top-p4, G0 fence narrowed to 2.97 um against the tile's halo
+     - as top-p4, stage G of tile 0 narrowed to 2.97 um against the tile's halo
      - legal; WNS -96.6 ps on the stage-G control flops of tiles 2 and 3, fed from the
        port's valid and pass flops in the north-west corner through the integration control
-   * - top-p6
-     - data registers only; the control, valid and pass flops free
-     - legal; WNS -26.9 ps, one endpoint (``u_egress_arb.word_q[0]``)
+   * - top-p6, top-c4
+     - data registers only; stage G of tiles 1 to 3 in the strip above the channel and in
+       the channel's top 24 um
+     - WNS -26.9 ps at placement, +2.6 ps after the clock tree
+   * - top-g1
+     - routing of top-c4
+     - stopped in global routing after 25 minutes and 35 extra rounds against overflow:
+       the registers had gone to the channel's top, pulled by their tile's pins, and the
+       trunk's buffers with them (``place5634`` at (105.3, 310.2)), so the trunk again went
+       up and down the channels
+   * - top-p7, top-c5
+     - stage G of tiles 1 to 3 in the strip above the channel only; sample pins packed into
+       the top tenth of the tile height
+     - the trunk ran along the strip (buffers at y = 345 um), and the channel mouths carried
+       257 nets each; the clock tree's hold repair put 9,696 buffers in, and 80 of them found
+       no site beside the packed port buffers (detailed placement failed)
+   * - top-p8, top-c6
+     - as top-p7, pins back over the top quarter
+     - WNS +7.4 ps at placement; +10.4 ps setup and +9.5 ps FF hold after the tree
 
-Run top-p6 went on to the clock tree and routing as run top-r3.
+Nets that cross each cut: before, from the global-route guides on M3, M5 and M7 of the
+top-r2 inputs; after, from the pins of every net on the placed top, a net counting where it
+has pins on both sides of the cut within the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - top-r2 inputs (guides, first global route)
+     - top-p7 (pins)
+     - top-p8 (pins)
+   * - West strip at y = 338 um
+     - 355
+     - 338
+     - 372
+   * - Channel 1 at y = 336 um
+     - 469
+     - 258
+     - 258
+   * - North strip at x = 150 um
+     -
+     - 242
+     - 244
+
+Run top-c6 went on to routing as run top-r3.

@@ -155,8 +155,7 @@ if {$violations > 0} {
   error "6_eco: $violations routing violations after the ECO"
 }
 
-# Figures after the ECO, on fresh parasitics
+# Save
+# The next pass, or finishing, extracts the result again and reports it.
 write_db $build_dir/$eco_target.odb
-read_extracted $eco_target.after
-report_eco after
 stage_done

@@ -47,7 +47,8 @@ proc spread_pins {names edge from to} {
 
 # Samples on the west edge, from the sample strip down a quarter of the tile height
 # The port registers sit in the strip's west end, so every sample pin below the strip adds a net to the west
-# strip, which also carries the first tile's 256 sample nets.
+# strip, which also carries the first tile's 256 sample nets. Packed into the top tenth, the port buffers and
+# their hold buffers found no room beside the pins after the clock tree.
 set sample_ports [top_ports {smp_*}]
 spread_pins $sample_ports west [expr {$tile_y + 0.75 * $tile_height}] [expr {$die_height - 2.0}]
 

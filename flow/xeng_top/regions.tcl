@@ -58,13 +58,13 @@ set port_group [create_fence sample_port [list [list $buffer_column $strip_botto
 set stage_groups [list [create_fence sample_stage_0 [list \
   [list [expr {$first_left - $macro_halo - 2.97}] [expr {$pin_low - 4.0}] [expr {$first_left - $macro_halo}] $strip_bottom]]]]
 
-# Stage G of the other tiles: the channel mouth, in the strip above the channel and the channel's top
+# Stage G of the other tiles: the channel mouth, in the strip above the channel
+# The fence stops at the strip. With the channel's top 24 um in it, the registers sat there, pulled by their
+# tile's pins, and the trunk's buffers followed them into the channels.
 for {set index 1} {$index < [llength $tile_boxes]} {incr index} {
   set left [lindex $tile_boxes [expr {$index - 1}] 2]
   set right [lindex $tile_boxes $index 0]
-  lappend stage_groups [create_fence sample_stage_$index [list \
-    [list $left $strip_bottom $right $core_top] \
-    [list [expr {$left + $macro_halo}] [expr {$tile_top - 24.0}] [expr {$right - $macro_halo}] $strip_bottom]]]
+  lappend stage_groups [create_fence sample_stage_$index [list [list $left $strip_bottom $right $core_top]]]
 }
 
 # Data registers into their fences
