@@ -174,6 +174,149 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 62,445 without fill
      - 8,400
+   * - top-d1
+     - b91f466
+     - top
+     - routing stage of top-r2 replayed to the incremental reroute, with guides and cell positions
+     - -1,135 before repair, +11.5 after, -2,419.4 after reroute (GR)
+     -
+     - +7.1 (FF, GR)
+     - 0
+     -
+     - 62,445
+     -
+   * - top-ir1
+     - b91f466
+     - top
+     - static drop of top-r2's final database, taken apart by grid layer and region
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-p3
+     - 247f8f2 (draft)
+     - top
+     - placement with sample fences: detailed placement failed on 217 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-p4
+     - 247f8f2 (draft)
+     - top
+     - placement: detailed placement failed on 3 buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-p5
+     - 247f8f2 (draft)
+     - top
+     - placement, control flops fenced too
+     - -96.6
+     - -668.8
+     - +11.3
+     -
+     -
+     - 51,412
+     - 7,203
+   * - top-p6
+     - 247f8f2
+     - top
+     - placement, data registers fenced, M5 and M6 at 5.4 um
+     - -26.9
+     - -26.9
+     - +11.2
+     -
+     -
+     - 51,447
+     - 7,209
+   * - top-c4
+     - 247f8f2
+     - top
+     - clock tree on top-p6
+     - +2.6
+     - 0
+     - +9.7 (FF)
+     -
+     -
+     - 62,703
+     - 8,255
+   * - top-g1
+     - 3d9549a
+     - top
+     - routing of top-c4, stopped in global routing (overflow after 35 extra rounds)
+     -
+     -
+     -
+     - not cleared
+     -
+     -
+     -
+   * - top-p7
+     - 3d9549a (draft)
+     - top
+     - placement, stage G fenced in the north strip only, sample pins in the top tenth
+     - -39.1
+     - -338.5
+     - +11.0
+     -
+     -
+     -
+     -
+   * - top-c5
+     - 3d9549a (draft)
+     - top
+     - clock tree on top-p7: detailed placement failed on 80 hold buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-p8
+     - c33200b
+     - top
+     - placement, as top-p7 with the sample pins over the top quarter
+     - +7.4
+     - 0
+     - +11.2
+     -
+     -
+     - 51,241
+     - 7,189
+   * - top-c6
+     - c33200b
+     - top
+     - clock tree on top-p8
+     - +10.4
+     - 0
+     - +9.5 (FF)
+     -
+     -
+     - 62,372
+     - 8,216
+   * - tile-r6
+     - 3d9549a
+     - tile
+     - rebuilt after shared-script changes; DEF, netlist, LEF and Liberty identical to tile-r5; whole sign-off: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 23,133 without fill
+     - 2,910
 
 Records
 -------
@@ -187,6 +330,8 @@ Records
    tile_backend
    top_clock_tree
    top_backend
+   top_sample_fanout
+   top_ir
 
 RTL freeze
 ----------

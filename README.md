@@ -7,19 +7,11 @@ four copies of the hardened tile `xeng_tile` and eight 256x256 SRAM macros. Each
 eight 256x64 macros, so the block has 40. It is built for ASAP7 at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-![Routed tile: lanes west, two facing bank columns east (run tile-r5)](runs/pictures/xeng_tile_final.png)
+![The top by unit, placed: the four tiles along the north, the sample fan-out in the north strip
+and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
+each pair, and the AHB registers at the south edge](runs/pictures/xeng_top_units.png)
 
-**Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
-and GDS (run tile-r5), from the working build and from a clean checkout. The top `xeng_top`
-is routed with no router markers, streamed to GDS, and has had a whole sign-off run in both
-modes (run top-r2): DRC and LVS pass, but setup misses by 2.47 ns on sample fan-out nets
-that the router took round the tile row, and hold, slew, port-register skew, VSS drop and
-gate simulation items fail (23 checks pass). The crossing and structure entries that the
-whole run lacked have since been written and pass on the same files. Every open item is in
-`signoff/pending` with its figure, and in the table below. The RTL is frozen (see below).
-
-![Routed top: four tiles in a row, the eight level-2 and level-3 memories below them with
-the fold logic between each pair (run top-r2)](runs/pictures/xeng_top_final.png)
+STATUS_PARAGRAPH
 
 ## Targets and measured results
 
@@ -63,6 +55,7 @@ change names, in its commit, the report, review finding or failing test that cal
 - `doc/specification.rst`: the plan of the block, with its data flow, pipelines, clocks,
   resets, modes and floorplan.
 - `doc/interface.rst`: what you see at the ports and registers.
+- `doc/integration.rst`: how to place and time the block in the chip, from its hand-off views.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/`: the table of flow runs and a record of each run that decided something.
 
@@ -82,11 +75,18 @@ make. Choose the level with `LEVEL`:
     make platform                       # run-time copy of the kit without the withdrawn macro
     make finish views LEVEL=xeng_tile   # the tile to GDS, then its abstract and timing views
     make finish LEVEL=xeng_top          # the top, with the tile's abstract as a macro, to GDS
+    make handoff                        # both levels, then every hand-off view in build/handoff
     make pictures                       # the final layout pictures in runs/pictures
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
-`cts`, `route`, `finish`). Every stage writes its database to `build/LEVEL/` and is redone
-only when the content of its inputs changes.
+`cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
+(repair on extracted parasitics in `func`, then hold in `shift`), and finishing starts from
+its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
+content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
+LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
+`build/handoff/`, with a manifest of sizes and checksums that it checks, and runs the
+withdrawn-macro check on that folder. The integration notes (`doc/integration.rst`) say how
+each view was made.
 
 ## Testing
 
