@@ -11,7 +11,15 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge](runs/pictures/xeng_top_units.png)
 
-STATUS_PARAGRAPH
+**Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
+and GDS (runs tile-r5 and tile-r6, the second a rebuild with identical DEF, netlist and
+views). The top `xeng_top` was routed and streamed in run top-r2, whose whole sign-off run
+failed on setup (-2.47 ns on detoured sample fan-out nets), hold, removal, slew,
+port-register skew, clock slew and VSS drop. Those causes have been measured and fixed in
+the floorplan, placement and grid (the sample fan-out fences, the M5 and M6 straps, a timing
+ECO stage), and the top is being routed again as run top-r3, which has no sign-off verdict
+yet. Every open item is in `signoff/pending` with its latest figure, and in the table below.
+No release has been made.
 
 ## Targets and measured results
 
