@@ -266,6 +266,17 @@ included, is split as at most 300 ps inside a tile and at most 250 ps from the t
 the tile's clock pin. The top's own flops and SRAMs are balanced to the tiles' sinks within
 the skew limit of 100 ps, measured flat over the hierarchy.
 
+As built, the tile's tree is the tree builder's, with the root gate fed straight from the
+root buffer and each 256x64 macro hung on a copy of its nearest leaf buffer, so that the
+macros are clocked level with the registers. At the top, an H of BUFx16f runs from the
+``clk`` pin to the centre of the die and out to four taps just above the fold channels.
+Each gate copy and each group of ungated registers hangs on its nearest tap, the tree
+builder builds only the trees below them, each 256x256 macro is hung on a leaf of its own
+gated tree, and chains of BUFx4f ahead of the gate copies bring every region's mean arrival
+within one buffer of the latest region's. The tiles' clock pins are fed by a trunk of their
+own from the pin, mirrored between the tile pairs, and padded so that each tile's inner sinks
+line up with the top's.
+
 Crossings
 ---------
 
@@ -324,6 +335,17 @@ four pairs, level-2 macro ``k`` mirrored and facing level-3 macro ``k`` across a
 that holds that pair's adders. The egress buffers sit at the east end near the egress pins,
 and the AHB registers and crossings in a strip at the south edge.
 
+Over a tile the top has only M7, which runs north and south, so a sample net can cross the
+tile row only through the strip north of the tiles. Placement fences hold the sample stages
+to that plan. The port's 256 data registers sit in the strip's west end, stage G of tile 0
+in the west strip level with that tile's sample pins, and stage G of each other tile in the
+strip above its channel, each register with its output inverter. The trunk then runs east
+along the strip and drops once into each channel, which carries the 256 nets from stage G to
+the tile's pins. The stage-G control flops and the port's valid and pass flops are not
+fenced, because they take their inputs from ``integ_ctrl`` in the middle of the die. The
+sample pins cover the west edge from the strip down to a quarter of the tile height, so that
+few of them send a net up the west strip, which also carries tile 0's sample nets.
+
 The outlines were derived from the first synthesis and are fixed by the RTL freeze:
 
 .. list-table:: Outlines
@@ -360,6 +382,25 @@ The static IR drop of 3% per rail is shared as 0.5% inside a tile, from its M6 p
 2.5% at the top. The top is fed from bumps at a 50 um pitch on each rail, each modelled as
 several source points on the M9 straps under its 16 um pad. Macro power for the IR analysis
 is 2 mW for each 256x64 and 6 mW for each 256x256.
+
+As built, the tile's grid has M1 and M2 rails and M5 straps every 2.7 um for each net under
+its M6 supply pins. The top's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um for
+each net, M7 straps every 10.8 um, and M8 and M9 straps 1.6 um wide every 8 um for each net,
+so that a 16 um pad covers two straps of its net each way. The M7 straps cross the tiles and
+land on their M6 pins, and M5 straps over each 256x256 macro land on its M4 supply rails.
+The bumps stand on a 50 um grid centred on the die, the ground grid shifted by half a pitch
+in both directions: 63 VDD and 48 VSS bumps. At a 10.8 um pitch the M5 and M6 straps left
+the west strip with one ground strap, at the die edge, and the drop there over the top's
+share.
+
+Timing ECO
+----------
+
+The top's routed database goes through a scripted timing ECO before finishing. On
+parasitics extracted at SS and FF it repairs slew, capacitance, setup and hold in ``func``,
+then hold in ``shift``, and puts delay cells ahead of any asynchronous reset pin that still
+misses removal. Only new and resized cells are legalized, every other cell stays where it
+was, and only the nets of changed cells are routed again. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.
