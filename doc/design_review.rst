@@ -167,8 +167,10 @@ bench, and P1 to P5 from the first whole sign-off run of the routed top (run top
        port's registers spread along 180 um of the west edge. Five egress registers saw
        77 ps of clock slew at TT against 60 ps, on a leaf wire of 85 um.
      - medium
-     - The sample port's data registers share one fence in the north-west corner. Clock
-       wires are cut at 60 um after the tree is built.
+     - The sample port's data registers share one fence in the north-west corner, so they
+       hang on one gated region. For the leaf slew no fix stands yet: cutting clock wires at
+       60 um with ``repair_clock_nets`` buffered the trunk instead (region arrivals rose to
+       about 640 ps at the tree) and was taken back.
      - ``signoff`` clocks
    * - P4
      - VSS dropped 3.47% at the north-west corner against the top's 2.5% share, while the
