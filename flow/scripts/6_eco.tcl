@@ -55,6 +55,46 @@ proc report_eco {title} {
 }
 report_eco before
 
+# Clock leaves whose far registers see a slow edge
+# Repair leaves clock nets alone. Where a register's clock slew at the slow corner is over the level's
+# limit, a buffer is put in front of the registers that are over it, so that the long leaf wire drives one
+# input. Clock-tree macros keep their feed, which the tree balances.
+proc repair_clock_leaves {} {
+  global eco_clock_slew_limit eco_clock_buffer macro_masters
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+    if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  dict for {net pins} $slow_pins {
+    insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins \
+      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+
+    # Move the buffer among its registers
+    # The tool may append a number to the names given, so the buffer is found as the registers' new driver.
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $pins]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    puts [format "6_eco: %d clock pins of %s over %.0f ps behind %s" [llength $pins] $net \
+      $eco_clock_slew_limit [$buffer getName]]
+    incr index
+  }
+  if {$index} {
+    estimate_parasitics -global_routing
+  }
+}
+
 # Snapshot the placement, so that only new and changed cells move and only their nets are routed again
 set block [ord::get_db_block]
 set before [dict create]
@@ -71,6 +111,7 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports $test_ports]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 [get_ports $test_ports]
+  repair_clock_leaves
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -8,3 +8,8 @@ set eco_hold_margin 8
 
 # Delay cell for the reset pins that miss removal
 set eco_delay_cell BUFx2_ASAP7_75t_L
+
+# Clock slew at the slow corner above which a leaf's far registers get a buffer of their own
+# The limit is 60 ps at TT; a leaf of top-r2 read 77 ps at TT and 80 ps at SS on its five far registers.
+set eco_clock_slew_limit 50.0
+set eco_clock_buffer BUFx12f_ASAP7_75t_L
