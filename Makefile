@@ -126,7 +126,8 @@ ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $
 # and finishing starts from the ECO's database.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
 FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco,6_route)
-ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/extract.tcl $(LEVEL_ECO) \
+  $(LEVEL_ROUTE)
 FINISH_INPUTS := $(BUILD)/$(FINISH_SOURCE).odb $(BACK_END_COMMON) flow/scripts/7_finish.tcl flow/scripts/stream_gds.py
 export FINISH_SOURCE
 
@@ -157,8 +158,12 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256
 
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco.sha256
 	@mkdir -p $(LOGS)
+	EXTRACT_SOURCE=6_route EXTRACT_SPEF=$(BUILD)/6_eco_func.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco_func.extract.log | $(PROGRESS)
 	ECO_SOURCE=6_route ECO_TARGET=6_eco_func SIGNOFF_MODE=func $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
 	  | tee $(LOGS)/6_eco_func.log | $(PROGRESS)
+	EXTRACT_SOURCE=6_eco_func EXTRACT_SPEF=$(BUILD)/6_eco.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco_shift.extract.log | $(PROGRESS)
 	ECO_SOURCE=6_eco_func ECO_TARGET=6_eco SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
 	  | tee $(LOGS)/6_eco_shift.log | $(PROGRESS)
 

@@ -99,3 +99,43 @@ The crossing and structure entries were then written in ``signoff/xeng_top.toml`
 synchronizer, qualified-data and reset schemes for the 114 crossings, and the AHB-Lite
 signals that the register file ignores. ``signoff run --only structure,crossings`` on the
 top-r2 files passes both checks.
+
+top-r3: the sample fan-out fenced, and the ECO stage
+----------------------------------------------------
+
+Run top-r3 routed the clock tree of run top-c6, with the sample fan-out fenced as
+``runs/top_sample_fanout.rst`` describes and the M5 and M6 straps at 5.4 um. Global routing
+cleared its overflow in 44 extra rounds (6.5 minutes) and gave 864,131 um of wire. Slew and
+load repair added 501 buffers on 164 nets, setup repair took ten endpoints to +11.3 ps, and
+hold repair at 8 ps added 163 buffers. After legalizing and rerouting, the figures on
+global-route parasitics held, where top-r2 had lost 2.4 ns at this step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global-route parasitics
+     - top-r2
+     - top-r3
+   * - Setup worst, slow
+     - -2,419.4 ps
+     - -22.1 ps (total -158.7 ps)
+   * - Hold worst, fast
+     - +7.1 ps
+     - -2.0 ps
+   * - Worst slew
+     - 2,277 ps, on the detoured fan-out
+     - 1,153 ps, on the scan enable of stage G of tile 0
+
+The scan enable's slew is left to the ECO, which lifts the case analysis that makes the
+routing stage's repair pass it by. Detailed routing took seven passes from 17,286 markers
+to none (1 h 28 min on four threads, 754,208 um of wire, peak 20.7 GB).
+
+On extracted parasitics (``6_eco_func.before.spef``) the routed top-r3 read +22.8 ps of
+setup at SS with no setup miss anywhere, and missed hold by 15.9 ps at SS and 12.1 ps at FF
+(282.9 ps in all at FF), with 74 slew pins over the limit. The ECO's func pass added 35
+slew buffers, one clock buffer for 21 registers of a cascade leaf over 50 ps of clock slew,
+and 566 hold buffers (616 cells added or changed, 1,218 nets to route again). Its first
+detailed route stood at 1,061,696 markers 40% into its first pass: the extraction at the
+start of the same session had dropped the router's patches from every net. It was stopped,
+and extraction now runs in a session of its own ahead of each ECO pass, which reads the
+parasitics from the file.

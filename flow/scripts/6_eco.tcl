@@ -17,16 +17,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
 
-# Extracted parasitics at both corners
-proc read_extracted {name} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+# Extracted parasitics at both corners, from the extraction session ahead of this one
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$eco_target.before.spef
 }
-read_extracted $eco_target.before
 
 # Async pin checks at one corner, worst first: {pin slack}
 proc removal_misses {corner margin} {
@@ -90,9 +84,6 @@ proc repair_clock_leaves {} {
       $eco_clock_slew_limit [$buffer getName]]
     incr index
   }
-  if {$index} {
-    estimate_parasitics -global_routing
-  }
 }
 
 # Snapshot the placement, so that only new and changed cells move and only their nets are routed again
@@ -128,7 +119,6 @@ for {set round 0} {$round < 8} {incr round} {
       -buffer_name eco_removal_delay_$delay_index -net_name eco_removal_net_$delay_index
     incr delay_index
   }
-  estimate_parasitics -global_routing
 }
 puts "6_eco: $delay_index delay cells on reset pins"
 
