@@ -306,6 +306,17 @@ Area is the standard-cell area in um2, macros aside.
      -
      - 62,372
      - 8,216
+   * - top-r3
+     - ff1c914
+     - top
+     - routed on top-c6; global-route figures after repair, then extracted before the ECO
+     - -22.1 (GR); +22.8 extracted
+     - -158.7 (GR); 0 extracted
+     - -2.0 (FF, GR); -15.9 (SS) and -12.1 (FF) extracted
+     - 0
+     - 0
+     - 63,038 (GR)
+     - 8,365 (GR)
    * - tile-r6
      - 3d9549a
      - tile

@@ -161,20 +161,27 @@ puts "6_eco: [dict size $rerouted] nets to route again"
 
 # Detailed route
 # A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
-# are removed too and the router runs again.
+# are removed too and the router runs again. The router's messages are kept in a file to find the pin.
 set routed 0
 for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
-  if {[catch {detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    if {![regexp {DRT-1231} $message] || ![regexp {net (\S+)} $message -> stuck]} {
-      error $message
-    }
-    puts "6_eco: $message; routing $stuck again"
-    set net [$block findNet $stuck]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  } else {
+  set route_log $build_dir/$eco_target.route.$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
     set routed 1
+    continue
+  }
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> stuck_inst stuck_pin]} {
+    error $message
+  }
+  set net [[[$block findInst $stuck_inst] findITerm $stuck_pin] getNet]
+  puts "6_eco: no access point at $stuck_inst/$stuck_pin; routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 if {!$routed} {
