@@ -325,34 +325,29 @@ rules, so antenna was not checked. Equivalence was checked with ``scan_en`` and
 Open items
 ----------
 
-The top is not signed off. Its open items, from ``signoff/pending``, are:
+The top is not signed off. Its open items, from ``signoff/pending``, stand as follows in
+run top-r3, which was finished from its routed database without the timing ECO:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - State in run top-r2
-   * - Setup
-     - -2.469 ns at SS in ``func`` on 76 endpoints, on sample fan-out nets that the router
-       took round the tile row
+     - State in run top-r3
    * - Hold and removal
-     - Hold -24.4 ps at FF on 171 scan paths into the sample fan-out. Removal -48.6 ps at SS
-       in ``shift`` from ``rst_n`` to the core reset synchronizer.
-   * - Slew and load
-     - 142 pins over the 320 ps slew limit at SS (worst 2.393 ns) and one output at
-       103.5 fF against 92.16 fF, all on the detoured sample nets
-   * - Clocks
-     - Port-register skew 51.0 ps at SS (54.9 ps at FF) against 50 ps. Clock slew 76.8 ps
-       at TT on five egress registers against 60 ps.
-   * - Static drop
-     - VSS 3.47% at the north-west corner against 2.5%
-   * - Gate simulation
-     - 0 of 24 runs pass. Started from all ones, the tile model's assertions fire before
-       the bench's first reset.
+     - Hold -12.1 ps at FF (69 endpoints, scan paths) and -3.9 ps at SS. Removal -52.7 ps
+       at SS in ``shift`` from ``rst_n`` to the core reset synchronizer.
+   * - Slew
+     - 49 pins over the 320 ps limit at SS, worst 1.011 ns on the scan enable of tile 0's
+       stage G
+   * - Clock slew
+     - 67.3 ps at TT on 17 registers against 60 ps
+   * - Flat clock skew
+     - 113.9 ps at SS over the hierarchy against 100 ps
    * - Recorded figures
      - The top's figures are recorded once its sign-off run is clean.
-   * - Flat timing
-     - Fails on setup and hold, as in the table above
    * - Clean checkout
      - ``make signoff`` from a clean checkout has given no verdict on the top
+
+Setup, the static drop, the port-register skew, DRC, LVS and gate simulation pass in
+run top-r3. Figures elsewhere on this page that name run top-r2 were not measured again.

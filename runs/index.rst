@@ -309,14 +309,14 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r3
      - ff1c914
      - top
-     - routed on top-c6; global-route figures after repair, then extracted before the ECO
-     - -22.1 (GR); +22.8 extracted
-     - -158.7 (GR); 0 extracted
-     - -2.0 (FF, GR); -15.9 (SS) and -12.1 (FF) extracted
+     - routed on top-c6, ECO stopped (DRT-1231), finished without it; GDS, whole sign-off: SIGNOFF FAIL, 26 passed
+     - +19.6 (sign-off); -22.1 at GR
+     - 0
+     - -12.1 (FF); removal -52.7 (SS, shift)
      - 0
      - 0
-     - 63,038 (GR)
-     - 8,365 (GR)
+     - 63,038 without fill
+     - 8,365
    * - tile-r6
      - 3d9549a
      - tile

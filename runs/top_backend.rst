@@ -139,3 +139,84 @@ detailed route stood at 1,061,696 markers 40% into its first pass: the extractio
 start of the same session had dropped the router's patches from every net. It was stopped,
 and extraction now runs in a session of its own ahead of each ECO pass, which reads the
 parasitics from the file.
+
+With its own extraction, the func pass repaired the same cells and routed them from 2,375
+markers after the first pass down to 282, and then stopped in its third pass with
+DRT-1231 (``u_cascade.gen_channel[0].u_level2.wdata[74]$_DFFE_PP_/SI`` had no access point),
+after 40 minutes of detailed routing. The retry that destroys the stuck net's wires did
+not run, because the error text names no net; the pass now reads the pin from the router's
+own messages. There was no time left in the session to run both ECO passes again, so the
+top was finished from the routed database of top-r3 without the ECO, and its whole
+sign-off run was made on that.
+
+The whole sign-off run of top-r3 (``signoff run signoff/xeng_top.toml``, both modes,
+55 minutes) ended SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   OPEN  slack        36 of 45 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  electrical   7 of 13 items passed
+   SIGNOFF FAIL xeng_top (not signed off): 26 passed; failed: ir; open: slack, clocks, electrical, record
+
+``ir`` failed only on its pending row, since nothing under it fails any more: VSS dropped
+2.09% and VDD 1.81%. The row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r2
+     - top-r3
+     - Limit
+   * - Setup worst, every mode and corner
+     - -2,469.0 ps
+     - +19.6 ps
+     - 0
+   * - Hold worst
+     - -24.4 ps (FF, 171 endpoints)
+     - -12.1 ps (FF, 69 endpoints)
+     - 0
+   * - Removal, SS, ``shift``
+     - -48.6 ps
+     - -52.7 ps
+     - 0
+   * - Data slew over 320 ps, SS
+     - 142 pins, worst 2.393 ns
+     - 49 pins, worst 1.011 ns (tile 0's stage-G scan enable)
+     - none
+   * - Clock slew at TT
+     - 76.8 ps, 5 pins
+     - 67.3 ps, 17 pins
+     - 60 ps
+   * - Port-register skew, SS
+     - 51.0 ps
+     - within the limit
+     - 50 ps
+   * - Static drop, VSS and VDD
+     - 3.47%, within
+     - 2.09%, 1.81%
+     - 2.5%
+   * - Gate simulation
+     - 0 of 24
+     - 24 of 24
+     -
+   * - Routed wire
+     -
+     - 754,208 um
+     -
+
+The project's own checks on the final netlists and parasitics of tile-r6 and top-r3: scan
+shift passes all 21 chains, idle power is 8.87% of full load (5.76 of 64.86 mW), SLVT 0.40%
+over the hierarchy, the floorplan check and the withdrawn-macro check pass. Flat timing
+meets setup (+22.1 ps at SS) and insertion (527.9 ps) but fails the clock skew over the
+hierarchy, 113.9 ps at SS against 100 ps (78.2 ps in top-r2): the tiles' sinks start at
+374.6 ps, and the top's regions are balanced to its latest, which now lie in the north
+strip, far from the taps above the fold channels. Hold fails at -31.2 ps at SS and
+-80.0 ps at SS in ``shift``, the removal paths above included.
+
+What the ECO would repair (hold, removal, the scan enable's slew and the clock leaves) is
+left for the next run of the ECO stage. The flat skew needs the north strip's regions fed
+earlier or the tiles' trunk later, inside the 250 ps budget to the tile pins. Not run in
+this session: ``signoff --record`` (the top is not clean), ``make signoff`` from a clean
+checkout, and the release.
