@@ -15,7 +15,7 @@ otherwise.
 .. figure:: ../runs/pictures/xeng_top_units.png
    :width: 100%
 
-   Standard cells of the top by unit, without routing (run top-r2).
+   Standard cells of the top by unit, without routing (run top-r3).
 
 Views
 -----

@@ -9,7 +9,7 @@ corner (SS, 0.63 V, 100 C).
 
 ![The top by unit, placed: the four tiles along the north, the sample fan-out in the north strip
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
-each pair, and the AHB registers at the south edge](runs/pictures/xeng_top_units.png)
+each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
 **Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
 and GDS (runs tile-r5 and tile-r6, the second a rebuild with identical DEF, netlist and
