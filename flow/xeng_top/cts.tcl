@@ -83,9 +83,12 @@ proc region_centre {region} {
 }
 
 # Fold each region smaller than the minimum into the nearest other region, largest first in the result
-proc merge_regions {regions minimum} {
+# A small region whose nearest neighbour lies further than the reach stays apart: folded in, it stretched one gate
+# copy of the egress registers over 160 um, and its sinks' arrivals over 53 ps.
+proc merge_regions {regions minimum reach} {
   set by_size {apply {{a b} {expr {[llength $b] - [llength $a]}}}}
   set regions [lsort -command $by_size $regions]
+  set kept {}
   while {[llength [lindex $regions end]] < $minimum && [llength $regions] > 1} {
     set small [lindex $regions end]
     set regions [lrange $regions 0 end-1]
@@ -99,10 +102,14 @@ proc merge_regions {regions minimum} {
         set nearest_distance $distance
       }
     }
+    if {$nearest_distance > $reach} {
+      lappend kept $small
+      continue
+    }
     lset regions $nearest [concat [lindex $regions $nearest] $small]
     set regions [lsort -command $by_size $regions]
   }
-  return $regions
+  return [concat $regions $kept]
 }
 
 # Split off the sinks that lie far from their region's centre, and group them apart
@@ -149,7 +156,7 @@ foreach gate [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  set regions [merge_regions [detach_outliers [split_region $sinks] $region_reach] $region_minimum]
+  set regions [merge_regions [detach_outliers [split_region $sinks] $region_reach] $region_minimum $region_reach]
   set nets [list [$gated_net getName]]
   for {set index 0} {$index < [llength $regions]} {incr index} {
     set region [lindex $regions $index]
@@ -222,9 +229,12 @@ proc add_buffer {name master input_net output_net x y} {
 }
 
 # Top trunk
-# An H from the clock pin feeds one tap buffer in the strip above each fold channel. Every clock gate copy
-# and every region of free registers hangs on its nearest tap, so no clock wire crosses a tile, and the tree
-# builder is given only the nets below the gates and the free regions, whose arrivals the script then balances.
+# An H from the clock pin feeds one tap buffer in the strip above each fold channel. A spine from the H's centre
+# runs up the middle channel between the tiles to a second row of taps in the north strip, over the sample
+# stage fences at the west end and at each channel's mouth: fed from the south taps, those stages came 50 to 70
+# ps after every other region, and the balancing delayed all the rest to them. Every clock gate copy and every
+# region of free registers hangs on its nearest tap, so no clock wire crosses a tile, and the tree builder is
+# given only the nets below the gates and the free regions, whose arrivals the script then balances.
 set memory_top 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $macro_masters && [[$inst getMaster] getName] ne "xeng_tile"} {
@@ -237,6 +247,8 @@ set clock_net [$clock_bterm getNet]
 set port_box [$clock_bterm getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 set tap_x [lmap tile $tiles {expr {([lindex $tile 0] + [lindex $tile 2]) / 2}}]
 add_buffer top_clock_root $trunk_buffer [$clock_net getName] top_clock_net_root $port_x $core_bottom
 add_buffer top_clock_centre $trunk_buffer top_clock_net_root top_clock_net_centre \
@@ -250,14 +262,42 @@ foreach side {west east} pair {{0 1} {2 3}} {
       [lindex $tap_x $index] $trunk_y
   }
 }
+set taps {}
+for {set index 0} {$index < [llength $tap_x]} {incr index} {
+  lappend taps [list top_clock_net_tap_$index [lindex $tap_x $index] $trunk_y]
+}
 
-# Nearest tap to a point in um
+# North taps: one at the mouth of each channel between tiles and one at the west end, beside the stage fences
+# The fences admit no other cell, so each tap stands a buffer's width off its fence's edge.
+set tile_top [lindex $tiles 0 3]
+set north_y [expr {($tile_top + $core_top) / 2}]
+set channel_x {}
+for {set index 1} {$index < [llength $tiles]} {incr index} {
+  lappend channel_x [expr {([lindex $tiles $index-1 2] + [lindex $tiles $index 0]) / 2}]
+}
+set middle [expr {[llength $channel_x] / 2}]
+set spine_x [lindex $channel_x $middle]
+add_buffer top_clock_north_spine $trunk_buffer top_clock_net_centre top_clock_net_north_spine \
+  $spine_x [expr {($trunk_y + $tile_top) / 2}]
+add_buffer top_clock_north_centre $trunk_buffer top_clock_net_north_spine top_clock_net_north_centre \
+  [expr {$spine_x + 8.0}] $north_y
+set north_x [concat [list [expr {$core_left + 26.0}]] [lmap x $channel_x {expr {$x + 8.0}}]]
+for {set index 0} {$index < [llength $north_x]} {incr index} {
+  add_buffer top_clock_north_tap_$index $trunk_buffer top_clock_net_north_centre top_clock_net_north_tap_$index \
+    [lindex $north_x $index] $north_y
+  lappend taps [list top_clock_net_north_tap_$index [lindex $north_x $index] $north_y]
+}
+
+# Nearest tap to a point in um, as the name of its output net
 proc nearest_tap {x y} {
-  global tap_x trunk_y
-  set nearest 0
-  for {set index 1} {$index < [llength $tap_x]} {incr index} {
-    if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $nearest])} {
-      set nearest $index
+  global taps
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
     }
   }
   return $nearest
@@ -275,7 +315,7 @@ foreach iterm [$clock_net getITerms] {
   set tap [nearest_tap $x $y]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $iterm disconnect
-    $iterm connect [$block findNet top_clock_net_tap_$tap]
+    $iterm connect [$block findNet $tap]
   } else {
     dict lappend free_sinks $tap [list $iterm $x $y]
   }
@@ -288,7 +328,7 @@ dict for {tap sinks} $free_sinks {
   foreach region [detach_outliers [split_region $sinks] $region_reach] {
     lassign [region_centre $region] x y
     set net_name free_clock_net_$free_index
-    add_buffer free_clock_$free_index $trunk_buffer top_clock_net_tap_$tap $net_name $x $y
+    add_buffer free_clock_$free_index $trunk_buffer $tap $net_name $x $y
     set net [$block findNet $net_name]
     foreach sink $region {
       set iterm [lindex $sink 0]
@@ -296,13 +336,13 @@ dict for {tap sinks} $free_sinks {
       $iterm connect $net
     }
     lappend tree_nets $net_name
-    puts [format "5_cts: free_clock_%d on tap %d clocks %d registers at (%.1f, %.1f) um" $free_index $tap \
+    puts [format "5_cts: free_clock_%d on %s clocks %d registers at (%.1f, %.1f) um" $free_index $tap \
       [llength $region] $x $y]
     incr free_index
   }
 }
 detailed_placement
-puts "5_cts: top trunk built, taps at y [format %.1f $trunk_y] um"
+puts [format "5_cts: top trunk built, taps at y %.1f um and, in the north strip, at y %.1f um" $trunk_y $north_y]
 
 # Build the trees below the gates and free regions, and the AHB clock's tree
 foreach nets [dict values $gated_nets] {
