@@ -269,8 +269,11 @@ the skew limit of 100 ps, measured flat over the hierarchy.
 As built, the tile's tree is the tree builder's, with the root gate fed straight from the
 root buffer and each 256x64 macro hung on a copy of its nearest leaf buffer, so that the
 macros are clocked level with the registers. At the top, an H of BUFx16f runs from the
-``clk`` pin to the centre of the die and out to four taps just above the fold channels.
-Each gate copy and each group of ungated registers hangs on its nearest tap, the tree
+``clk`` pin to the centre of the die and out to four taps just above the fold channels. A
+spine from the centre runs up the channel between the middle tiles to four more taps in the
+north strip, one beside each channel mouth and one at the west end, for the sample stages
+that are fenced there. Each gate copy and each group of ungated registers hangs on its
+nearest tap, a region of a few registers far from the rest keeps a gate copy of its own, the tree
 builder builds only the trees below them, each 256x256 macro is hung on a leaf of its own
 gated tree, and chains of BUFx4f ahead of the gate copies bring every region's mean arrival
 within one buffer of the latest region's. The tiles' clock pins are fed by a trunk of their
@@ -398,8 +401,10 @@ Timing ECO
 
 The top's routed database goes through a scripted timing ECO before finishing. On
 parasitics extracted at SS and FF it repairs slew, capacitance, setup and hold in ``func``,
-then hold in ``shift``, and puts delay cells ahead of any asynchronous reset pin that still
-misses removal. Only new and resized cells are legalized, every other cell stays where it
+then hold in ``shift``. Each pin that an input port reaches with less than 30 ps of hold or
+removal slack then gets delay cells of its own, because flat timing over the hierarchy reads
+the port budgets against a mean clock arrival that includes the tiles' earlier inner sinks.
+Only new and resized cells are legalized, every other cell stays where it
 was, and only the nets of changed cells are routed again. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most

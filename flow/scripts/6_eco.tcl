@@ -22,15 +22,26 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$eco_target.before.spef
 }
 
-# Async pin checks at one corner, worst first: {pin slack}
-proc removal_misses {corner margin} {
+# Paths from the input ports that miss a margin at one corner: {pin slack}
+# Reset pins are taken on removal, other pins on hold. Clock ports are left out, as are output ports.
+proc port_misses {corner margin} {
   set misses {}
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin] {
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $corner \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input"} continue
-    if {![regexp {^(RESETN|SETN|RESET|SET)$} [get_property $pin lib_pin_name]]} continue
     lappend misses [list [get_full_name $pin] [get_property $path slack]]
+  }
+  return $misses
+}
+
+# Async pin checks at one corner: {pin slack}
+proc removal_misses {corner margin} {
+  set misses {}
+  foreach miss [port_misses $corner $margin] {
+    if {[regexp {/(RESETN|SETN|RESET|SET)$} [lindex $miss 0]]} {
+      lappend misses $miss
+    }
   }
   return $misses
 }
@@ -107,20 +118,29 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Delay cells ahead of each asynchronous reset pin that misses removal
-# repair_timing times setup and hold only. A reset pin gets a chain of delay cells on its own branch, one at a
-# time, until it meets the margin at both corners.
+# Delay cells on the port paths that miss the port margin
+# repair_timing times setup and hold only, and the ports' budgets read tighter in flat timing over the
+# hierarchy than here. An input pin reached from a port below the margin gets a delay cell of its own, one a
+# round, at both corners, while its setup slack allows.
 set delay_index 0
 for {set round 0} {$round < 8} {incr round} {
-  set misses [concat [removal_misses slow $eco_hold_margin] [removal_misses fast $eco_hold_margin]]
-  if {![llength $misses]} break
+  set misses [concat [port_misses slow $eco_port_margin] [port_misses fast $eco_port_margin]]
+  set added 0
   foreach pin [lsort -unique [lmap miss $misses {lindex $miss 0}]] {
+    if {[get_property [get_pins $pin] slack_max] < $eco_port_setup_room} continue
     insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco_removal_delay_$delay_index -net_name eco_removal_net_$delay_index
+      -buffer_name eco_port_delay_$delay_index -net_name eco_port_net_$delay_index
     incr delay_index
+    incr added
+  }
+  if {!$added} break
+}
+puts "6_eco: $delay_index delay cells on port paths"
+foreach corner {slow fast} {
+  foreach miss [port_misses $corner $eco_port_margin] {
+    puts [format "6_eco: %s port path to %s at %.1f ps, below the margin" $corner {*}$miss]
   }
 }
-puts "6_eco: $delay_index delay cells on reset pins"
 
 # Legalize only what changed
 set changed {}
@@ -178,7 +198,12 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
   if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> stuck_inst stuck_pin]} {
     error $message
   }
-  set net [[[$block findInst $stuck_inst] findITerm $stuck_pin] getNet]
+  set stuck_inst [string map {\\ {}} $stuck_inst]
+  set inst [$block findInst $stuck_inst]
+  if {$inst eq "NULL"} {
+    error "6_eco: the router's pin $stuck_inst/$stuck_pin names no instance"
+  }
+  set net [[$inst findITerm $stuck_pin] getNet]
   puts "6_eco: no access point at $stuck_inst/$stuck_pin; routing [$net getName] again"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
