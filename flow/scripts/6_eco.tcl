@@ -198,8 +198,10 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
   if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> stuck_inst stuck_pin]} {
     error $message
   }
-  set stuck_inst [string map {\\ {}} $stuck_inst]
   set inst [$block findInst $stuck_inst]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $stuck_inst]]
+  }
   if {$inst eq "NULL"} {
     error "6_eco: the router's pin $stuck_inst/$stuck_pin names no instance"
   }
