@@ -214,6 +214,14 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
 if {!$routed} {
   error "6_eco: detailed route did not finish"
 }
+# Repair antennas on the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/$eco_target.antenna.rpt]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1
+}
+if {[check_antennas -report_file $build_dir/$eco_target.antenna.rpt]} {
+  error "6_eco: antenna violations left after the ECO"
+}
 set violations [detailed_route_num_drvs]
 puts "6_eco: $violations routing violations left"
 if {$violations > 0} {
