@@ -164,9 +164,32 @@ check_placement -verbose
 global_connect
 puts "6_eco: [llength $changed] cells added or changed"
 
-# Route the nets of every changed cell again
-set rerouted {}
+# Cells that abut a changed cell in its row
+# A new cell can take the access point of a neighbour's pin, and the router then stops on that pin with
+# DRT-1231 (top-r3's func pass, at a scan input beside a hold buffer). The neighbours' nets are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set gap [ord::microns_to_dbu 0.3]
+set neighbours {}
 foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap && $other ne $inst} {
+      lappend neighbours $other
+    }
+  }
+}
+set neighbours [lsort -unique $neighbours]
+puts "6_eco: [llength $neighbours] cells abut the changed ones"
+
+# Route the nets of every changed cell and of its neighbours again
+set rerouted {}
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
