@@ -121,9 +121,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # Delay cells on the port paths that miss the port margin
 # repair_timing times setup and hold only, and the ports' budgets read tighter in flat timing over the
 # hierarchy than here. An input pin reached from a port below the margin gets a delay cell of its own, one a
-# round, at both corners, while its setup slack allows.
+# round, at both corners, while its setup slack allows. A reset synchronizer's removal needs about ten at FF,
+# since the port's minimum budget meets a late capture clock under 5% derates and 29 ps of removal time.
 set delay_index 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
   set misses [concat [port_misses slow $eco_port_margin] [port_misses fast $eco_port_margin]]
   set added 0
   foreach pin [lsort -unique [lmap miss $misses {lindex $miss 0}]] {
