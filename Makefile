@@ -122,8 +122,8 @@ CTS_SCRIPT := $(or $(LEVEL_CTS),flow/scripts/5_cts.tcl)
 CTS_INPUTS := $(BUILD)/4_place.odb $(BACK_END_COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $(LEVEL_ROUTE)
 
-# A level with ECO settings of its own gets a timing ECO on its routed database, in func and then in shift,
-# and finishing starts from the ECO's database.
+# A level with ECO settings of its own gets a timing ECO on its routed database, in func and then in shift in
+# one session, and finishing starts from the ECO's database.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
 FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco,6_route)
 ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/extract.tcl $(LEVEL_ECO) \
@@ -158,14 +158,9 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.sha256
 
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco.sha256
 	@mkdir -p $(LOGS)
-	EXTRACT_SOURCE=6_route EXTRACT_SPEF=$(BUILD)/6_eco_func.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
-	  | tee $(LOGS)/6_eco_func.extract.log | $(PROGRESS)
-	ECO_SOURCE=6_route ECO_TARGET=6_eco_func SIGNOFF_MODE=func $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
-	  | tee $(LOGS)/6_eco_func.log | $(PROGRESS)
-	EXTRACT_SOURCE=6_eco_func EXTRACT_SPEF=$(BUILD)/6_eco.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
-	  | tee $(LOGS)/6_eco_shift.extract.log | $(PROGRESS)
-	ECO_SOURCE=6_eco_func ECO_TARGET=6_eco SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/6_eco.tcl 2>&1 \
-	  | tee $(LOGS)/6_eco_shift.log | $(PROGRESS)
+	EXTRACT_SOURCE=6_route EXTRACT_SPEF=$(BUILD)/6_eco.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco.extract.log | $(PROGRESS)
+	$(FLOW_OPENROAD) flow/scripts/6_eco.tcl 2>&1 | tee $(LOGS)/6_eco.log | $(PROGRESS)
 
 # The final database, its DEF, netlist and parasitics, then the GDS streamed from the DEF
 $(BUILD)/6_final.odb: $(STAMPS)/7_finish.sha256

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the
 plan, and a second set of cases was read from the plan later. Each finding below was
 shown with a concrete failing case. The specification carries every fix. The last column
-names the test or run that covers the finding, and the status says whether that test
-exists and passes today. Findings D1 to D3 came later, from layout runs and from the
-bench, and P1 to P5 from the first whole sign-off run of the routed top (run top-r2).
+names the test or run that covers the finding. Findings D1 to D3 came later, from layout runs and from the
+bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), and P6 and
+P7 from flat timing over the hierarchy on run top-r3.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,22 @@ bench, and P1 to P5 from the first whole sign-off run of the routed top (run top
        minimum length of 16 cycles.
      - ``signoff`` gatesim at both levels (24 of 24 runs each on the top-r2 and tile-r5
        netlists)
+   * - P6
+     - Over the hierarchy the ``clk`` sinks spread 113.9 ps at SS against 100 ps. The top
+       balances its regions to the latest one, and the latest were the sample stages fenced
+       in the north strip, hung on taps above the fold channels 200 to 260 um away across
+       the tile row, 50 to 70 ps after every other region. The tiles' sinks could not follow,
+       since their clock pins were already at 239.7 ps of their 250 ps budget.
+     - high
+     - A spine up the middle channel feeds a row of taps in the north strip, one beside each
+       channel mouth and one at the west end, and each region hangs on its nearest tap in
+       either row. A small region far from its neighbours keeps a gate copy of its own.
+     - Runs top-c8 and top-r4; ``make flat-timing``
+   * - P7
+     - Flat timing read the port paths 27 ps worse than the top alone (``rst_n``'s removal,
+       the chain inputs' hold) and the sample port's hold 8 ps short at FF, because its port
+       budgets take the mean clock arrival over the tiles' earlier inner sinks too.
+     - medium
+     - The ECO gives every pin that an input port reaches below 30 ps of hold or removal
+       slack delay cells of its own, while its setup slack leaves 60 ps.
+     - ``make flat-timing``; ``signoff`` slack at SS and FF in both modes

@@ -401,11 +401,13 @@ Timing ECO
 
 The top's routed database goes through a scripted timing ECO before finishing. On
 parasitics extracted at SS and FF it repairs slew, capacitance, setup and hold in ``func``,
-then hold in ``shift``. Each pin that an input port reaches with less than 30 ps of hold or
+and then, with the constraints read again in ``shift`` in the same session, hold in
+``shift``. In each mode, each pin that an input port reaches with less than 30 ps of hold or
 removal slack then gets delay cells of its own, because flat timing over the hierarchy reads
 the port budgets against a mean clock arrival that includes the tiles' earlier inner sinks.
-Only new and resized cells are legalized, every other cell stays where it
-was, and only the nets of changed cells are routed again. The tile needs no ECO.
+Only new and resized cells are legalized, and every other cell stays where it was. Every
+signal net is then routed again from its global route, since a detailed route of the
+changed nets alone stopped on pins that no change had touched. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

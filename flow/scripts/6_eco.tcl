@@ -3,14 +3,11 @@
 source flow/settings.tcl
 source flow/scripts/common.tcl
 source flow/scripts/timing.tcl
-set eco_source $::env(ECO_SOURCE)
-set eco_target $::env(ECO_TARGET)
-set mode $::env(SIGNOFF_MODE)
-stage_start "6_eco $mode"
+stage_start 6_eco
 
-# Open the routed database in this pass's mode
+# Open the routed database in func
 set ::clock_tree_built 1
-open_stage_corners $build_dir/$eco_source.odb
+open_stage_corners $build_dir/6_route.odb
 set_parasitics_estimate
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -19,7 +16,7 @@ source flow/$level/eco.tcl
 
 # Extracted parasitics at both corners, from the extraction session ahead of this one
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$eco_target.before.spef
+  read_spef -corner $corner $build_dir/6_eco.before.spef
 }
 
 # Paths from the input ports that miss a margin at one corner: {pin slack}
@@ -46,11 +43,11 @@ proc removal_misses {corner margin} {
   return $misses
 }
 
-# Figures of this pass
-proc report_eco {title} {
-  global build_dir eco_target
-  utl::teeFileBegin $build_dir/$eco_target.$title.rpt
-  puts "6_eco: $title, mode $::mode, extracted parasitics"
+# Figures before each mode's repair
+proc report_eco {mode} {
+  global build_dir
+  utl::teeFileBegin $build_dir/6_eco.before_$mode.rpt
+  puts "6_eco: before the repair in $mode, extracted parasitics"
   report_corner_slack
   foreach corner {slow fast} {
     puts "removal $corner: [llength [removal_misses $corner 0]] pins below 0"
@@ -58,7 +55,7 @@ proc report_eco {title} {
   report_check_types -max_slew -max_capacitance -violators
   utl::teeFileEnd
 }
-report_eco before
+report_eco func
 
 # Clock leaves whose far registers see a slow edge
 # Repair leaves clock nets alone. Where a register's clock slew at the slow corner is over the level's
@@ -97,51 +94,59 @@ proc repair_clock_leaves {} {
   }
 }
 
-# Snapshot the placement, so that only new and changed cells move and only their nets are routed again
+# Snapshot the placement, so that only new and changed cells move
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the extracted parasitics
-# Changed nets take global-route parasitics meanwhile. In func the slews, setup and hold are repaired, in shift
-# hold alone. The scan enable is held by case analysis, which repair leaves alone, so the hold is lifted while
-# its slew is repaired.
-global_route -start_incremental
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports $test_ports]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  set_case_analysis 0 [get_ports $test_ports]
-  repair_clock_leaves
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-repair_timing -hold -hold_margin $eco_hold_margin
-
 # Delay cells on the port paths that miss the port margin
 # repair_timing times setup and hold only, and the ports' budgets read tighter in flat timing over the
 # hierarchy than here. An input pin reached from a port below the margin gets a delay cell of its own, one a
 # round, at both corners, while its setup slack allows. A reset synchronizer's removal needs about ten at FF,
 # since the port's minimum budget meets a late capture clock under 5% derates and 29 ps of removal time.
-set delay_index 0
-for {set round 0} {$round < 24} {incr round} {
-  set misses [concat [port_misses slow $eco_port_margin] [port_misses fast $eco_port_margin]]
+proc repair_port_paths {mode} {
+  global eco_port_margin eco_port_setup_room eco_delay_cell delay_index
   set added 0
-  foreach pin [lsort -unique [lmap miss $misses {lindex $miss 0}]] {
-    if {[get_property [get_pins $pin] slack_max] < $eco_port_setup_room} continue
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco_port_delay_$delay_index -net_name eco_port_net_$delay_index
-    incr delay_index
-    incr added
+  for {set round 0} {$round < 24} {incr round} {
+    set misses [concat [port_misses slow $eco_port_margin] [port_misses fast $eco_port_margin]]
+    set round_added 0
+    foreach pin [lsort -unique [lmap miss $misses {lindex $miss 0}]] {
+      if {[get_property [get_pins $pin] slack_max] < $eco_port_setup_room} continue
+      insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_port_delay_$delay_index -net_name eco_port_net_$delay_index
+      incr delay_index
+      incr round_added
+    }
+    incr added $round_added
+    if {!$round_added} break
   }
-  if {!$added} break
-}
-puts "6_eco: $delay_index delay cells on port paths"
-foreach corner {slow fast} {
-  foreach miss [port_misses $corner $eco_port_margin] {
-    puts [format "6_eco: %s port path to %s at %.1f ps, below the margin" $corner {*}$miss]
+  puts "6_eco: $added delay cells on port paths in $mode"
+  foreach corner {slow fast} {
+    foreach miss [port_misses $corner $eco_port_margin] {
+      puts [format "6_eco: %s %s port path to %s at %.1f ps, below the margin" $mode $corner {*}$miss]
+    }
   }
 }
+set delay_index 0
+
+# Repair in func on the extracted parasitics
+# Changed nets take global-route parasitics meanwhile. The scan enable is held by case analysis, which repair
+# leaves alone, so the hold is lifted while its slew is repaired.
+global_route -start_incremental
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports $test_ports]
+repair_clock_leaves
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_port_paths func
+
+# Removal at the reset synchronizers, which only shift times
+eco_removal_view
+report_eco removal
+repair_port_paths removal
 
 # Legalize only what changed
 set changed {}
@@ -165,52 +170,31 @@ check_placement -verbose
 global_connect
 puts "6_eco: [llength $changed] cells added or changed"
 
-# Cells that abut a changed cell in its row
-# A new cell can take the access point of a neighbour's pin, and the router then stops on that pin with
-# DRT-1231 (top-r3's func pass, at a scan input beside a hold buffer). The neighbours' nets are routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set gap [ord::microns_to_dbu 0.3]
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap && $other ne $inst} {
-      lappend neighbours $other
-    }
-  }
-}
-set neighbours [lsort -unique $neighbours]
-puts "6_eco: [llength $neighbours] cells abut the changed ones"
-
-# Route the nets of every changed cell and of its neighbours again
-set rerouted {}
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
+# Finish the global routes of the changed nets
 global_route -end_incremental
-puts "6_eco: [dict size $rerouted] nets to route again"
+
+# Route every signal net again, on the global routes
+# A detailed route of only the changed nets stopped twice on DRT-1231 at scan inputs that no change had
+# touched (runs top-e1 and top-r4), each time after 40 minutes or more. With every wire taken off, the router
+# starts from the guides as in the routing stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "6_eco: wires taken off $rerouted nets"
 
 # Detailed route
 # A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
 # are removed too and the router runs again. The router's messages are kept in a file to find the pin.
 set routed 0
 for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
-  set route_log $build_dir/$eco_target.route.$attempt.log
+  set route_log $build_dir/6_eco.route.$attempt.log
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build_dir/6_eco.drc.rpt -droute_end_iter 20 -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} {
     set routed 1
@@ -238,12 +222,13 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
 if {!$routed} {
   error "6_eco: detailed route did not finish"
 }
+
 # Repair antennas on the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/$eco_target.antenna.rpt]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/6_eco.antenna.rpt]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build_dir/$eco_target.drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $build_dir/6_eco.drc.rpt -droute_end_iter 20 -verbose 1
 }
-if {[check_antennas -report_file $build_dir/$eco_target.antenna.rpt]} {
+if {[check_antennas -report_file $build_dir/6_eco.antenna.rpt]} {
   error "6_eco: antenna violations left after the ECO"
 }
 set violations [detailed_route_num_drvs]
@@ -253,6 +238,6 @@ if {$violations > 0} {
 }
 
 # Save
-# The next pass, or finishing, extracts the result again and reports it.
-write_db $build_dir/$eco_target.odb
+# Finishing extracts the result again and reports it.
+write_db $build_dir/6_eco.odb
 stage_done

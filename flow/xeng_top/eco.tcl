@@ -19,3 +19,15 @@ set eco_delay_cell BUFx2_ASAP7_75t_L
 # The limit is 60 ps at TT; a leaf of top-r2 read 77 ps at TT and 80 ps at SS on its five far registers.
 set eco_clock_slew_limit 50.0
 set eco_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Removal view in func
+# Shift times the reset ports' removal against the registers' mean arrival with no external delay, and func
+# keeps them out of hold. On the routed database of top-r4 every other hold miss in shift was one in func
+# too, so the func view takes these checks. It reads the removal 5 to 6 ps better than a session in shift,
+# within the port margin. Reading the constraints again in shift over those of func left func's exceptions
+# behind, and setup then read -3.4 ns.
+proc eco_removal_view {} {
+  unset_path_exceptions -hold -from [get_ports {rst_n hresetn}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+}
