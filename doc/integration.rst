@@ -7,9 +7,10 @@ west edge, visibilities leave on the east edge, and the AHB-Lite port, clocks, r
 test pins are on the south edge. What the ports and registers do is given in *Interface*,
 and the plan of the block in the *Canastero-XENG specification*.
 
-Each figure on this page names the run that measured it. Run tile-r5 is the signed-off
-tile. Run top-r2 is the routed top, which has not passed sign-off, so its figures will
-change when the top is routed again. Times are at SS (0.63 V, 100 C) unless a row says
+Each figure on this page names the run that measured it. Runs tile-r5 and tile-r6 are the
+signed-off tile, the second a rebuild with the same views. Run top-r4 is the routed top
+after its timing ECO, which has not passed sign-off, so its figures will change when the top
+is routed again. Times are at SS (0.63 V, 100 C) unless a row says
 otherwise.
 
 .. figure:: ../runs/pictures/xeng_top_units.png
@@ -66,8 +67,8 @@ A driving cell on the clock port would add about 25 ps to every arc, which your 
 would then count again, so the views are written without one. Drive the block's ports from
 your own cells.
 
-The hand-off folder has not been built from run top-r2, and the top's abstract and timing
-views have not been written yet. The tile's views are those of run tile-r5.
+The hand-off folder was last built from runs tile-r5 and top-r2, and has not been built
+from run top-r4. The tile's views are those of run tile-r5.
 
 Clock latency
 -------------
@@ -86,10 +87,10 @@ the edge at the block's clock pin.
    ================================================  ========  ========  ========  ==========================
    Figure                                            SS        TT        FF        Run
    ================================================  ========  ========  ========  ==========================
-   ``clk``, mean arrival at the top's registers      408.3 ps  318.9 ps  267.5 ps  top-r2, ``signoff`` clocks
-   ``hclk``, mean arrival at the top's registers     99.2 ps   78.4 ps   66.9 ps   top-r2, ``signoff`` clocks
-   ``clk``, latest sink (limit 595 ps)               494.1 ps  not run   345.9 ps  top-r2 and tile-r5, flat
-   ``clk``, spread of the sinks (limit 100 ps)       78.2 ps   not run   75.0 ps   top-r2 and tile-r5, flat
+   ``clk``, mean arrival at the top's registers      412.3 ps  321.3 ps  269.3 ps  top-r4, ``signoff`` clocks
+   ``hclk``, mean arrival at the top's registers     102.1 ps  81.0 ps   69.3 ps   top-r4, ``signoff`` clocks
+   ``clk``, latest sink (limit 595 ps)               487.3 ps  not run   335.8 ps  top-r4 and tile-r6, flat
+   ``clk``, spread of the sinks (limit 100 ps)       77.2 ps   not run   63.7 ps   top-r4 and tile-r6, flat
    ================================================  ========  ========  ========  ==========================
 
 The ``clk`` sinks include the 40 SRAM clock pins. ``clk`` and ``hclk`` are asynchronous.
@@ -183,15 +184,15 @@ held open and the reset synchronizers bypassed. Hold both pins at 0 in ``func``.
 ==========  ===================================  ========  ======  =======
 Chains      Flops                                Clock     Length  Run
 ==========  ===================================  ========  ======  =======
-0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r5
-16 to 19    the top's core flops                 ``clk``   2,038   top-r2
-20          the top's fabric flops               ``hclk``  119     top-r2
+0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r6
+16 to 19    the top's core flops                 ``clk``   2,038   top-r4
+20          the top's fabric flops               ``hclk``  119     top-r4
 ==========  ===================================  ========  ======  =======
 
 Every scan flop passes on its inverted output, so a chain of odd length (chain 20) delivers
 its input inverted. Synchronizer flops are in no chain. The chains are stitched by
 location in the layout, so their lengths can change at each placement of the top.
-``make scan-shift`` shifted every chain of the routed netlists of runs tile-r5 and top-r2
+``make scan-shift`` shifted every chain of the routed netlists of runs tile-r6 and top-r4
 and found all 21 correct. No capture cycle and no test patterns have been run.
 
 Power
@@ -203,7 +204,7 @@ analysed with bumps at a 50 um pitch on each rail, with the VSS bumps offset by 
 pitch in both directions. Each bump is modelled as source points where its net's M8 and M9
 straps cross under its 16 um pad. ``flow/xeng_top/bumps.tcl`` finds the points on the
 top's grid and writes them to ``signoff/xeng_top.bumps.toml``, which gives 63 VDD bumps
-with 180 points and 48 VSS bumps with 192 points (run top-r2).
+with 180 points and 48 VSS bumps with 192 points (runs top-r2 to top-r4).
 
 The static drop limit of 3% per rail (18.9 mV) is shared as 0.5% inside a tile, measured
 from the tile's M6 supply pins, and 2.5% at the top. The analysis holds every bump point
@@ -214,16 +215,16 @@ block.
 Level                Limit  VDD               VSS
 ===================  =====  ================  ===============================
 Tile (run tile-r5)   0.5%   0.41% (2.86 mV)   0.34% (2.40 mV)
-Top (run top-r2)     2.5%   2.15% (15.0 mV)   3.47% (24.3 mV), over the limit
+Top (run top-r4)     2.5%   1.81% (12.7 mV)   2.17% (15.2 mV)
 ===================  =====  ================  ===============================
 
 =============================================  ==========================  ==========================================
 Power                                          Value                       Run
 =============================================  ==========================  ==========================================
-Standard cells at full load, SS                65.70 mW                    ``make idle-power`` on tile-r5 and top-r2
-Standard cells idle, SS                        5.60 mW (8.52%, limit 15%)  ``make idle-power`` on tile-r5 and top-r2
-SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r5 and top-r2
-Whole block on the bench's workload run, TT    304.9 mW                    top-r2, ``signoff`` power
+Standard cells at full load, SS                65.03 mW                    ``make idle-power`` on tile-r6 and top-r4
+Standard cells idle, SS                        5.90 mW (9.07%, limit 15%)  ``make idle-power`` on tile-r6 and top-r4
+SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r6 and top-r4
+Whole block on the bench's workload run, TT    304.1 mW                    top-r4, ``signoff`` power
 =============================================  ==========================  ==========================================
 
 Idle means ``ENABLE`` low with both clocks running and samples arriving. The sign-off
@@ -239,7 +240,7 @@ level-2 and level-3 SRAM pairs facing each other across 30 um fold channels, and
 strip along the south edge. The 30 um at the east end of the tile row is the egress strip.
 Signals are routed on M2 to M7, and M1 holds only the cells' pins.
 
-.. list-table:: Pins (run top-r2)
+.. list-table:: Pins (run top-r4)
    :header-rows: 1
    :widths: 50 12 10 28
 
@@ -250,7 +251,7 @@ Signals are routed on M2 to M7, and M1 holds only the cells' pins.
    * - ``smp_data``, ``smp_valid``, ``smp_pass``
      - west
      - M4
-     - y = 247.0 to 355.8 um
+     - y = 291.5 to 355.9 um
    * - ``eg_*``
      - east
      - M4
@@ -258,7 +259,7 @@ Signals are routed on M2 to M7, and M1 holds only the cells' pins.
    * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_in[20]``, ``scan_out[20]``
      - south
      - M5
-     - x = 2.7 to 142.6 um
+     - x = 2.7 to 139.6 um
    * - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
      - south
      - M5
@@ -289,15 +290,15 @@ every register and SRAM clock pin and the worst setup and hold, and it fails whe
 other files, such as those of the hand-off folder, set ``FLAT_TOP_NETLIST``,
 ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and ``FLAT_TILE_SPEF``.
 
-.. table:: Flat timing (runs tile-r5 and top-r2)
+.. table:: Flat timing (runs tile-r6 and top-r4)
 
    ==================  ===========  ==========
    Corner and mode     Setup worst  Hold worst
    ==================  ===========  ==========
-   SS ``func``         -2,469.0 ps  +7.0 ps
-   SS ``shift``        +785.8 ps    -52.9 ps
-   FF ``func``         -2,026.8 ps  -24.4 ps
-   FF ``shift``        +888.2 ps    -33.8 ps
+   SS ``func``         -11.9 ps     +19.9 ps
+   SS ``shift``        +745.0 ps    +19.9 ps
+   FF ``func``         +142.3 ps    -13.2 ps
+   FF ``shift``        +865.4 ps    -13.2 ps
    ==================  ===========  ==========
 
 Estimates and partial checks
@@ -315,7 +316,7 @@ figure of run tile-r5 and traces LVS to the tile's pins without looking inside. 
 ``make flat-timing`` times through the tiles' own netlists. The tile passed its own LVS in
 run tile-r5.
 
-Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r2
+Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r4
 and on 36 of the tile's 162 in run tile-r5, and it does not judge the rules that the kit's
 own blocks break too (18 rules at the top, 10 at the tile). The kit has no LVS deck, so LVS
 traces metal and vias to the cells' pins and extracts no devices. The kit has no antenna
@@ -326,28 +327,30 @@ Open items
 ----------
 
 The top is not signed off. Its open items, from ``signoff/pending``, stand as follows in
-run top-r3, which was finished from its routed database without the timing ECO:
+run top-r4, after its timing ECO:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - State in run top-r3
-   * - Hold and removal
-     - Hold -12.1 ps at FF (69 endpoints, scan paths) and -3.9 ps at SS. Removal -52.7 ps
-       at SS in ``shift`` from ``rst_n`` to the core reset synchronizer.
+     - State in run top-r4
+   * - Setup
+     - -21.9 ps at SS in ``func`` on 21 endpoints, the egress port's registers (worst from
+       ``eg_tready`` to ``eg_tdata[1]``), on nets that the ECO's full reroute lengthened
+   * - Hold
+     - -13.2 ps at FF on one scan path, into ``u_cascade.beat_q[236]``
    * - Slew
-     - 49 pins over the 320 ps limit at SS, worst 1.011 ns on the scan enable of tile 0's
-       stage G
-   * - Clock slew
-     - 67.3 ps at TT on 17 registers against 60 ps
-   * - Flat clock skew
-     - 113.9 ps at SS over the hierarchy against 100 ps
+     - 5 pins over the 320 ps limit at SS, worst 402.5 ps at ``tile_data[49]`` of the sample
+       fan-out's stage G
+   * - Flat timing
+     - Fails on the same setup and hold paths (-11.9 ps and -13.2 ps); the clock skew over the
+       hierarchy passes at 77.2 ps
    * - Recorded figures
      - The top's figures are recorded once its sign-off run is clean.
    * - Clean checkout
      - ``make signoff`` from a clean checkout has given no verdict on the top
 
-Setup, the static drop, the port-register skew, DRC, LVS and gate simulation pass in
-run top-r3. Figures elsewhere on this page that name run top-r2 were not measured again.
+The clock slew, the port-register skew, the reset removal, the static drop, DRC, LVS and
+gate simulation pass in run top-r4. Figures elsewhere on this page that name run top-r2 or
+tile-r5 were not measured again.

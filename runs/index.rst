@@ -328,6 +328,61 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 23,133 without fill
      - 2,910
+   * - top-e1
+     - a9556ee
+     - top
+     - ECO func pass on top-r3's routed database: 35 slew, 1 clock and 566 hold buffers; router stopped on DRT-1231 after 25 minutes, retry stopped by hand to free memory
+     - +22.8 before the ECO (extracted)
+     - 0
+     - -12.1 (FF) before the ECO
+     -
+     - 2,375 markers after the router's first pass
+     -
+     -
+   * - top-c7
+     - 8676bd8, variant
+     - top
+     - clock tree on top-p8 with north taps, the west tap fed from the next tap; spread top and tiles 85.6 ps at placement parasitics
+     - +13.5
+     - 0
+     - +9.1 (FF)
+     -
+     -
+     - 61,820
+     - 8,179
+   * - top-c8
+     - 8676bd8
+     - top
+     - clock tree on top-p8 with every north tap fed from the north centre; spread 79.7 ps (top-c6: 115.3 ps)
+     - +10.3
+     - 0
+     - +9.2 (FF)
+     -
+     -
+     - 61,491
+     - 8,155
+   * - top-e2
+     - 21e0f75
+     - top
+     - two-pass ECO on top-r4, changed nets and their neighbours rerouted; router stopped twice on DRT-1231 at untouched scan inputs, run stopped
+     - -2.1 before the ECO (extracted)
+     - -2.1
+     - -9.8 (FF) before the ECO
+     -
+     - 924 and 1,760 markers at the stops
+     -
+     -
+   * - top-r4
+     - f52ccfc
+     - top
+     - routed on top-c8 (-7.1 at GR), ECO in one session with every net rerouted (top-e3, eight threads), GDS; whole sign-off: SIGNOFF FAIL, 27 passed, open on slack and electrical
+     - -21.9 (sign-off)
+     - -162.8
+     - -13.2 (FF)
+     - 0
+     - 0
+     - 62,689 without fill
+     - 8,343
 
 Records
 -------

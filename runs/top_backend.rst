@@ -220,3 +220,308 @@ left for the next run of the ECO stage. The flat skew needs the north strip's re
 earlier or the tiles' trunk later, inside the 250 ps budget to the tile pins. Not run in
 this session: ``signoff --record`` (the top is not clean), ``make signoff`` from a clean
 checkout, and the release.
+
+top-e1: the ECO's func pass on top-r3, again
+---------------------------------------------
+
+With the stuck pin read from the router's messages, the func pass on top-r3 repaired the
+same cells as before (35 slew buffers, one clock buffer for 21 registers, 566 hold buffers)
+and its detailed route stopped in its third pass on DRT-1231 at
+``u_cascade.gen_channel[0].u_level2.wdata[74]$_DFFE_PP_/SI``. The retry found the pin, took
+the wires off its net ``_03980_`` and started the router again. That second route was
+stopped by hand 60% into its first pass, because the routing of top-r4 had started beside it
+and the two routers together left under 8 GB of the machine's 47 GB.
+
+The stuck pin is a scan input whose flop abuts one of the new hold buffers, so the new cell
+had taken the pin's access point. Ahead of its detailed route the pass now also takes the
+wires off every net of the cells that abut a changed cell in its row (604 cells beside 394
+changed ones in a trial on the routed database, in 0.6 s). A pass that stops on DRT-1231
+still retries on the named net.
+
+top-c7, top-c8: taps in the north strip
+---------------------------------------
+
+In top-r3 the top's sinks were balanced to the latest region, and the latest regions were
+the sample stages fenced in the north strip. They hung on the taps above the fold channels,
+200 to 260 um away across the tile row, and came 50 to 70 ps after every other region
+before balancing (``5_cts.log``, top-c6):
+
+.. code-block:: text
+
+   5_cts: group u_fanout_gate.u_icg_copy_1/CLK, 256 sinks at 482.4 to 486.1 ps
+   5_cts: group u_cascade_gate.u_icg_copy_2/CLK, 347 sinks at 412.4 to 417.4 ps
+   5_cts: round 0, regions aligned to 484.3 ps in steps of 20.0 ps, 196 delay buffers added
+
+The tiles' inner sinks could not follow, since their clock pins were already at 239.7 ps of
+the 250 ps budget, so the spread was 115.3 ps at the tree stage and 113.9 ps flat after
+routing. The clock tree script now runs a spine from the H's centre up the channel between
+the middle tiles to a row of four taps in the north strip, one beside each channel mouth
+and one at the west end, and each gate copy and free region hangs on its nearest tap in
+either row. A small region whose nearest neighbour lies beyond the 80 um reach now keeps a
+gate copy of its own, since folding such regions in had stretched the main egress gate copy
+over 163 um with a 53 ps spread of its own.
+
+Run top-c7 fed the west tap from the first channel's, which put it at 373.0 ps, and the
+west end's stages set the target at 461.9 ps. Run top-c8 feeds every north tap from the
+north centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, placement parasitics, SS
+     - top-c6
+     - top-c7
+     - top-c8
+   * - Target of the balancing
+     - 484.3 ps
+     - 461.9 ps
+     - 454.3 ps
+   * - The top's sinks
+     - 448.4 to 501.2 ps
+     - 432.2 to 471.5 ps
+     - 422.6 to 465.6 ps
+   * - The tiles' inner sinks
+     - 385.9 to 459.2 ps
+     - 385.9 to 459.2 ps
+     - 385.9 to 459.2 ps
+   * - Spread
+     - 115.3 ps
+     - 85.6 ps
+     - 79.7 ps
+   * - Cells
+     - 62,372
+     - 61,820
+     - 61,491
+
+The west end's stages are still the latest (``u_fanout_gate.u_icg_copy_2``, 240 registers
+along the 95 um fence beside tile 0, at 450.1 to 458.4 ps before balancing), since they lie
+about 500 um from the clock pin.
+
+top-r4: routed on top-c8, with the ECO
+--------------------------------------
+
+Global routing cleared its overflow in 48 extra rounds (7.9 minutes, 861,696 um). Repair
+added 494 buffers on 162 nets, resized for 14 setup endpoints and added 99 hold buffers.
+On global-route parasitics the top read -7.1 ps of setup at SS (top-r3: -22.1 ps) and
++7.8 ps of hold at FF. Detailed routing took seven passes from 17,587 markers to none
+(1 h 25 min on four threads, 751,432 um, peak 22.1 GB), with no antenna violation.
+
+On extracted parasitics the routed top-r4 read -2.1 ps of setup at SS (one endpoint,
+``u_sample_fanout.data_q[184]``) and -9.8 ps of hold at FF (-17.8 ps in all), with 75 slew
+pins over the limit, most of them on the scan enable of tile 0's stage G. The ECO's func
+pass resized 12 cells and added 36 buffers for slew, two clock buffers (21 registers of a
+cascade leaf and one of another over 50 ps of clock slew at SS), resized one cell for setup
+(+7.9 ps), added 103 hold buffers and 432 delay cells on port paths (the sample port's
+registers at FF, against the 30 ps port margin). One port path stayed below the margin for
+lack of setup room (``u_egress_arb.packet_q`` at +21.4 ps at FF). The pass changed 586
+cells, found 772 that abut them and took the wires off 1,915 nets.
+
+Finished from its routed database without the ECO (the flow's finishing stage with the
+routing stage's database as its source), top-r4 gave these flat figures over the hierarchy
+with the tiles of run tile-r6 (``flow/scripts/flat_timing.tcl``, each corner and mode in a
+session of its own):
+
+.. code-block:: text
+
+   flat_timing: clk mean arrivals 374.0 ps at u_tile3/u_array.g_row[3].g_column[2].u_lane.product_real_q[2]$_DFFE_PP_/CLK
+                to 437.4 ps at tile_data[96]$_DFF_P_/CLK, skew 63.4 ps
+   flat_timing: FAIL SS func: setup worst -1.0 ps, total -1.0 ps
+   flat_timing: FAIL SS shift: hold worst -60.8 ps, total -187.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat, before the ECO
+     - top-r3
+     - top-r4
+     - Limit
+   * - ``clk`` skew, SS
+     - 113.9 ps
+     - 63.4 ps
+     - 100 ps
+   * - ``clk`` skew, FF
+     - 92.0 ps
+     - 63.0 ps
+     - 100 ps
+   * - ``clk`` insertion, SS
+     - 527.9 ps
+     - 471.5 ps
+     - 595 ps
+   * - Setup, SS ``func``
+     - +22.1 ps
+     - -1.0 ps
+     - 0
+   * - Hold, SS ``shift`` (the reset synchronizers' removal)
+     - -80.0 ps
+     - -60.8 ps
+     - 0
+   * - Hold, FF ``func``
+     - -12.1 ps
+     - -9.8 ps
+     - 0
+
+Flat timing now reads the reset removal 6.7 ps worse than the top alone in a session in
+``shift`` (-54.1 ps), where top-r3 read it 27 ps worse, since the top's sinks and the tiles'
+inner sinks now lie closer together.
+
+top-e2: the ECO's changed nets alone, on top-r4
+-----------------------------------------------
+
+The two-pass ECO (func, then shift on a second extraction) ran on top-r4 at four threads.
+The func pass changed 586 cells and took the wires off their 1,915 nets and those of the
+772 cells beside them. Its detailed route went from 7,370 markers after the first pass to
+924 after the second and stopped 20% into the third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cascade.gen_channel\[0\].u_level2.wdata\[74\]$_DFFE_PP_/SI does not have access point
+
+This is the pin of run top-e1. Neither the flop nor any cell within 3 um of it was changed,
+and its net ``_03980_`` kept its wires. The retry took them off and routed again: 8,232
+markers after the first pass, 1,760 after the second, and a stop in the third on another
+scan input that nothing had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_integ_ctrl.word_count_q\[5\]$_SDFFE_PP0P_/SI does not have access point
+
+The run was stopped there, after 1 h 47 min of detailed routing. A route of the changed
+nets over a routed database does not serve this block, so the ECO now takes the wires off
+every signal net and routes from the global routes, as the routing stage does, which has
+never stopped on DRT-1231 here. Since a detailed route of the whole top takes about as long
+as the incremental one, the ECO now works in one session with one route for both modes: a
+session in ``shift`` on top-r4's extracted parasitics found hold misses only where func
+has them too, and the reset synchronizers' removal, which the func view now times with the
+reset ports' shift budgets (-49.3 ps at SS against -54.1 ps in a session in ``shift``).
+Reading the constraints again in ``shift`` over those of func was tried in the session and
+left func's exceptions in force (setup read -3.4 ns), so the ECO does not do that.
+
+top-r4 with the ECO in one session (top-e3)
+-------------------------------------------
+
+On the same extraction the one-session ECO made the same func repair as top-e2 (12 cells
+resized and 36 buffers for slew, two clock buffers, one cell resized for setup, 103 hold
+buffers, 432 delay cells on port paths) and then 30 delay cells ahead of the four reset
+synchronizer pins in the removal view, which read -49.3 ps at SS and -38.8 ps at FF before
+them. It changed 616 cells, took the wires off 63,852 nets and routed them in ten passes
+from 17,972 markers to none, with no antenna violation (46 minutes on eight threads, peak
+22.7 GB, 758,766 um of wire; the whole session took 51 minutes). This run used eight
+threads where the flow pins four, to finish in the session.
+
+The full reroute moved the timing. On extracted parasitics at finishing (``7_finish``,
+``func``), against the ECO's own figures on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless stated
+     - Before the ECO, extracted
+     - After the ECO's repair, global-route parasitics
+     - Finished, extracted
+   * - Setup worst, ``func``
+     - -2.1 ps
+     - +7.9 ps
+     - -21.7 ps (total -157.6 ps)
+   * - Hold worst, FF
+     - -9.8 ps
+     - +8.0 ps
+     - -13.2 ps (one endpoint)
+   * - Removal, reset synchronizers, SS
+     - -49.3 ps (removal view)
+     - +30 ps margin met
+     - met (flat, SS ``shift``: +19.9 ps worst hold)
+   * - Pins over the 320 ps slew limit
+     - 75
+     - 1 (``_74846_/B``, 336 ps)
+     - 5 (worst ``tile_data[49]/D``, 402 ps)
+
+The setup misses are the egress port's registers, which hang on a region clocked at
+380.0 ps against the port's reference at 444.9 ps: ``eg_tready`` to ``eg_tdata[1]`` lost
+about 100 ps to new detours on two nets (``hold17859`` now drives 8.9 fF in 76.0 ps, and
+``_83021_`` takes 113.4 ps to a 0.6 fF load through its input wire). The hold miss at FF
+is a scan path into ``u_cascade.beat_q[236]``, whose clock leaf now arrives last
+(450.6 ps). Taking off every wire gives up the routing that the ECO's timing had been
+measured on, so each net's route can change. The single-session ECO therefore needs
+margins that cover a full reroute, or a second round on its own result, and neither fitted
+in this session.
+
+Flat timing over the hierarchy on the finished top-r4 and tile-r6 (``make flat-timing``):
+
+.. code-block:: text
+
+   flat_timing: clk mean arrivals 373.4 ps at u_tile3/u_array.g_row[3].g_column[2].u_lane.product_real_q[2]$_DFFE_PP_/CLK
+                to 450.6 ps at u_cascade.beat_q[236]$_DFF_P_/CLK, skew 77.2 ps
+   flat_timing: FAIL SS func: setup worst -11.9 ps, total -47.6 ps
+   flat_timing: PASS SS shift
+   flat_timing: FAIL FF func: hold worst -13.2 ps, total -13.2 ps
+   flat_timing: FAIL FF shift: hold worst -13.2 ps, total -13.2 ps
+
+The clock skew over the hierarchy passes at every corner (77.2 ps at SS, 63.7 ps at FF, 487.3 ps
+of insertion), and so does every port path in ``shift``, the reset removal included.
+
+The whole sign-off run on the finished top-r4 (``signoff run signoff/xeng_top.toml``, both
+modes, 52 minutes) ended:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        42 of 45 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row xeng_top:clocks: remove the row
+   SIGNOFF FAIL xeng_top (not signed off): 27 passed; failed: clocks, record; open: slack, electrical
+
+The clock slew at TT (44.0 ps, limit 60 ps) and the port-register skew (29.2 ps) now pass,
+so the clocks row was removed from ``signoff/pending``. The run was made with ``--record``,
+which wrote the top's figures to ``runs/signoff.csv``. Since the run is not clean, that file
+was not committed, and its record check fails only on the pending row, which stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - top-r3 (no ECO)
+     - top-r4
+     - Limit
+   * - Setup worst
+     - +19.6 ps
+     - -21.9 ps (SS ``func``, 21 endpoints)
+     - 0
+   * - Hold worst
+     - -12.1 ps (FF)
+     - -13.2 ps (FF, 1 endpoint)
+     - 0
+   * - Removal, SS ``shift``
+     - -52.7 ps
+     - met
+     - 0
+   * - Data slew over 320 ps, SS
+     - 49 pins
+     - 5 pins, worst 402.5 ps
+     - none
+   * - Clock slew at TT
+     - 67.3 ps
+     - 44.0 ps
+     - 60 ps
+   * - Static drop, VSS and VDD
+     - 2.09%, 1.81%
+     - 2.17%, 1.81%
+     - 2.5%
+   * - Power on the workload, TT
+     -
+     - 304.1 mW
+     -
+   * - Cells without fill, area
+     - 63,038, 8,365 um2
+     - 62,689, 8,343 um2
+     -
+
+The project's own checks on the final netlists and parasitics of tile-r6 and top-r4: scan
+shift passes all 21 chains, idle power is 9.07% of full load (5.90 of 65.03 mW), SLVT
+0.41% over the hierarchy (629 of 155,221 cells), and the floorplan and withdrawn-macro
+checks pass. Flat timing fails as above.
+
+Next, the ECO needs margins that hold through a full reroute, or a second round on its own
+result with the routing kept: the egress port's registers hang on a region clocked 65 ps
+before the port's reference, which leaves their input paths little room. ``make signoff``
+from a clean checkout and the release have not been run on this flow.
+

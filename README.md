@@ -13,16 +13,16 @@ each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/x
 
 **Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
 and GDS (runs tile-r5 and tile-r6, the second a rebuild with identical DEF, netlist and
-views). The top `xeng_top` was routed again as run top-r3, with the sample fan-out fenced in
-the north strip and its channel mouths and the M5 and M6 straps at 5.4 um. Its whole
-sign-off run gives SIGNOFF FAIL with 26 checks passing: setup is met in every mode and
-corner (+19.6 ps), the static drop now passes (VSS 2.09%), and so do the port-register
-skew, DRC, LVS and gate simulation. Still open are hold (-12.1 ps at FF) and removal
-(-52.7 ps at SS in `shift`), the scan enable's slew at tile 0's stage G (1.01 ns), clock
-slew on 17 pins at TT (67.3 ps against 60 ps), the flat clock skew over the hierarchy
-(113.9 ps against 100 ps) and the top's recorded figures. The timing ECO stage that repairs
-the hold, removal and slew misses stopped on a router error in this run and was not run
-again, so top-r3 was finished from its routed database. Every open item is in
+views). The top `xeng_top` was routed again as run top-r4, on a clock tree that feeds the
+north strip's sample stages from taps of their own, and went through the timing ECO, which
+now repairs both modes in one session and routes every net again. Over the hierarchy the
+clock skew now passes (77.2 ps at SS, 113.9 ps in top-r3), and so do the clock slew, the
+port-register skew, the reset removal, every `shift` path, the static drop, DRC, LVS and
+gate simulation. The ECO's full reroute lengthened a few nets, so the top's whole sign-off
+run gives SIGNOFF FAIL on setup (-21.9 ps at SS on the egress port's registers), hold
+(-13.2 ps at FF on one scan path) and slew (5 pins, worst 402.5 ps at the sample fan-out's
+stage G), and flat timing fails on the same paths. The top's figures are not recorded, and
+`make signoff` has not been run from a clean checkout on this flow. Every open item is in
 `signoff/pending` with its figure, and in the table below. No release has been made.
 
 ## Targets and measured results
@@ -32,30 +32,30 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r6 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +19.6 ps, extracted, every mode and corner (top-r2: -2,469 ps on detoured sample nets) | top-r3 `signoff` slack | met |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | -21.9 ps at SS in `func`, 21 endpoints at the egress port's registers (top-r3, without the ECO: +19.6 ps) | top-r4 `signoff` slack | not met |
 | Hold at SS and FF, tile | >= 0 | +5.6 ps, extracted | tile-r6 `signoff` slack | met |
-| Hold at SS and FF, top | >= 0 | -12.1 ps at FF (69 endpoints), -3.9 ps at SS; removal -52.7 ps at SS in `shift` | top-r3 `signoff` slack, without the ECO | not met |
+| Hold at SS and FF, top | >= 0 | -13.2 ps at FF, one scan path; removal and every other hold path met (top-r3: -12.1 ps, removal -52.7 ps) | top-r4 `signoff` slack | not met |
 | Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff --early` sdc | met |
-| SLVT share | at most 32% of cells | 0.40% over the hierarchy (622 of 155,570 cells) | `make check-vt` on tile-r6 and top-r3 | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 527.9 ps; skew 113.9 ps at SS (92.0 ps at FF), memory clock pins included | `make flat-timing` on tile-r6 and top-r3 | insertion met, skew not met |
-| Idle standard-cell power | at most 15% of full load | 8.87% (5.76 of 64.86 mW) | `make idle-power` on tile-r6 and top-r3, extracted | met |
+| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,221 cells) | `make check-vt` on tile-r6 and top-r4 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included (top-r3: 113.9 ps) | `make flat-timing` on tile-r6 and top-r4 | met |
+| Idle standard-cell power | at most 15% of full load | 9.07% (5.90 of 65.03 mW) | `make idle-power` on tile-r6 and top-r4, extracted | met |
 | Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` | met |
 | Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` | met |
 | Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r6 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | VSS 2.09% (14.6 mV), VDD 1.81% (12.6 mV); was VSS 3.47% in top-r2 | top-r3 `signoff` ir | met |
+| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV); was VSS 3.47% in top-r2 | top-r4 `signoff` ir | met |
 | Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` | met |
 | Throughput | 64 complex MACs a cycle | 64.000 | bench `test=workload` | met |
 | Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized | tile-r6 `signoff` size | met |
-| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 63,038 placed and routed | top-r3 `signoff` size | met |
+| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 62,689 placed and routed | top-r4 `signoff` size | met |
 | No 256x128 instance | none | none in sources, netlists, DEF or GDS | `make check-withdrawn` | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r6 and top-r3 | met |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r6 and top-r4 | met |
 | Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage at b883f1f | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants at b883f1f | met |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level | tile-r6 and top-r3 `signoff` gatesim | met |
-| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r3 `signoff` | met |
-| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 49 pins at SS, worst 1.011 ns on tile 0's stage-G scan enable; clocks: 67.3 ps on 17 pins | top-r3 `signoff` electrical and clocks | not met |
-| Port-register skew, top | 50 ps | within the limit at SS, TT and FF | top-r3 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed); top: SIGNOFF FAIL, 26 checks passed (see `signoff/pending`) | tile-r6; top-r3 | tile met, top not met |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level | tile-r6 and top-r4 `signoff` gatesim | met |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r4 `signoff` | met |
+| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 5 pins at SS, worst 402.5 ps at the sample fan-out's stage G (top-r3: 49 pins, worst 1.011 ns); clocks within the limit (top-r3: 67.3 ps) | top-r4 `signoff` electrical and clocks | data not met, clocks met |
+| Port-register skew, top | 50 ps | within the limit at SS, TT and FF | top-r4 `signoff` clocks | met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed); top: SIGNOFF FAIL, 27 checks passed, open on slack and electrical (see `signoff/pending`) | tile-r6; top-r4 | tile met, top not met |
 
 ## RTL freeze
 
@@ -95,8 +95,8 @@ make. Choose the level with `LEVEL`:
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
-(repair on extracted parasitics in `func`, then hold in `shift`), and finishing starts from
-its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
+(repair on extracted parasitics in `func`, with the reset synchronizers' removal of `shift`,
+then every net routed again), and finishing starts from its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
 LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
 `build/handoff/`, with a manifest of sizes and checksums that it checks, and runs the
