@@ -399,15 +399,23 @@ share.
 Timing ECO
 ----------
 
-The top's routed database goes through a scripted timing ECO before finishing. On
-parasitics extracted at SS and FF it repairs slew, capacitance, setup and hold in ``func``,
-and then, with the constraints read again in ``shift`` in the same session, hold in
-``shift``. In each mode, each pin that an input port reaches with less than 30 ps of hold or
-removal slack then gets delay cells of its own, because flat timing over the hierarchy reads
-the port budgets against a mean clock arrival that includes the tiles' earlier inner sinks.
-Only new and resized cells are legalized, and every other cell stays where it was. Every
-signal net is then routed again from its global route, since a detailed route of the
-changed nets alone stopped on pins that no change had touched. The tile needs no ECO.
+The top's routed database goes through a scripted timing ECO before finishing, in one
+OpenROAD session. It times the routed database on parasitics extracted just before, at SS
+and FF; each net that the repair changes loses its extracted parasitics and takes a
+placement estimate until it is routed. In ``func`` it repairs slew and capacitance (with the
+scan enable's case analysis lifted, so that the enable's own net is repaired too), puts a
+buffer ahead of the far registers of any clock leaf over 50 ps of slew at SS, and repairs
+setup to 10 ps and hold to 8 ps. Each pin that an input port reaches with less than 30 ps of
+hold slack then gets delay cells of its own, while its setup slack leaves 60 ps, because
+flat timing over the hierarchy reads the port budgets against a mean clock arrival that
+includes the tiles' earlier inner sinks. The reset ports' removal, which only ``shift``
+times, is then timed in the same session on a view of ``func`` with the resets' hold
+exceptions lifted and the ``shift`` minimum input delay, and its pins get delay cells the
+same way. Only new and resized cells are legalized, and every other cell stays where it
+was. Every signal net is then routed again from its global route, since a detailed route of
+the changed nets alone stopped on pins that no change had touched; a pin without an access
+point has its net's wires taken off and the router run again, and antennas are checked and
+repaired after it. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

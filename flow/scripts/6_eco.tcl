@@ -14,7 +14,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
 
-# Extracted parasitics at both corners, from the extraction session ahead of this one
+# Parasitics: placement estimates for every net, then the extracted ones over them at both corners, from
+# the extraction session ahead of this one
+# Nets that the repair changes lose their extracted parasitics and take the placement estimate in their place.
+# Without the estimate they fell back to a wire-load model with no wire (EST-0027), and in run top-e3 the
+# repair judged its own cells with no wire: a buffer that it put on a 176 um net at the sample fan-out's stage
+# G came out at 402 ps of slew, two hold buffers that it put on eg_tready took the egress port's registers to
+# -21.9 ps of setup, and a clock buffer that it put ahead of one register delayed that register's clock by
+# 32 ps, to a hold miss of 13.2 ps.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_eco.before.spef
 }
@@ -132,7 +140,7 @@ proc repair_port_paths {mode} {
 set delay_index 0
 
 # Repair in func on the extracted parasitics
-# Changed nets take global-route parasitics meanwhile. The scan enable is held by case analysis, which repair
+# Changed nets take placement estimates meanwhile. The scan enable is held by case analysis, which repair
 # leaves alone, so the hold is lifted while its slew is repaired.
 global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]

@@ -1,9 +1,11 @@
 # Top timing ECO settings
 
 # Margins on extracted parasitics
-# Hold keeps the routing stage's 8 ps: flat timing over the hierarchy has read hold a few ps worse than the top alone.
+# Setup takes the routing stage's 10 ps, since the changed nets are judged on placement estimates until they
+# are routed. Hold keeps the routing stage's 8 ps: flat timing over the hierarchy has read hold a few ps worse
+# than the top alone.
 set eco_slew_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_hold_margin 8
 
 # Port paths
