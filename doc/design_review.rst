@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the requirement
 plan, and a second set of cases was read from the plan later. Each finding below was
 shown with a concrete failing case. The specification carries every fix. The last column
 names the test or run that covers the finding. Findings D1 to D3 came later, from layout runs and from the
-bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), and P6 and
-P7 from flat timing over the hierarchy on run top-r3.
+bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
+P7 from flat timing over the hierarchy on run top-r3, and P8 from the sign-off run of run
+top-r4.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,12 @@ P7 from flat timing over the hierarchy on run top-r3.
      - The ECO gives every pin that an input port reaches below 30 ps of hold or removal
        slack delay cells of its own, while its setup slack leaves 60 ps.
      - ``make flat-timing``; ``signoff`` slack at SS and FF in both modes
+   * - P8
+     - The timing ECO of run top-r4 left setup at -21.9 ps, hold at -13.2 ps and five slew
+       pins, each behind a cell that the ECO had added: a net that the repair changed lost
+       its extracted parasitics and fell back to a wire-load model with no wire (EST-0027),
+       so the repair judged its own buffers without their wires.
+     - high
+     - The ECO sets placement estimates on every net and reads the extracted parasitics over
+       them, so a changed net takes its estimate.
+     - Run top-e4 (setup -3.0 ps, hold met, 3 slew pins); ``signoff`` slack and electrical

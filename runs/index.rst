@@ -383,6 +383,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 62,689 without fill
      - 8,343
+   * - top-e4
+     - fc777ae
+     - top
+     - ECO on top-r4's routed database with the changed nets on placement estimates (seven threads), finished; sign-off slack, clocks and electrical only: setup 1 endpoint, hold and removal met, clocks pass, 3 slew pins over
+     - -3.0 (sign-off)
+     - -3.0
+     - +5.1 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-e5
+     - fc777ae, variant
+     - top
+     - ECO as top-e4 with changed nets estimated at 1.27 times the wire resistance and capacitance, and setup and hold repaired again last; stopped at the start of its detailed route to leave memory to the release run
+     - -18.0 before routing (estimated)
+     - -159.8
+     - +8.0 (FF)
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -525,3 +525,99 @@ result with the routing kept: the egress port's registers hang on a region clock
 before the port's reference, which leaves their input paths little room. ``make signoff``
 from a clean checkout and the release have not been run on this flow.
 
+Run top-e4: the ECO's changed nets on placement estimates
+---------------------------------------------------------
+
+The three misses of run top-r4 each sit on a cell that the ECO itself had added: the two
+slew pins at ``tile_data[49]`` and ``tile_data[112]`` behind a ``BUFx3`` that its
+``repair_design`` put 176 um from the registers, the egress setup path behind two hold
+buffers that it put on ``eg_tready`` (the second driving 8.9 fF of wire), and the hold
+miss at ``u_cascade.beat_q[236]`` behind the clock buffer that it put ahead of that one
+register (32 ps at FF). The ECO log gave the cause::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+A net that the repair changes loses its extracted parasitics, and with no estimate set the
+timer gave it a wire-load model with no wire, so the repair judged its own cells without
+their wires. The ECO now sets placement estimates on every net and reads the extracted
+parasitics over them (commit fc777ae). A scratch session on the top-r4 routed database read
+the same extracted slack as before (-2.1 ps setup, -9.8 ps hold) and gave a new clock net
+its estimate at once (the register's clock 25 ps later at SS, as it came out after routing).
+Setup is repaired to the routing stage's 10 ps.
+
+Run top-e4 is that ECO on the routed database of run top-r4, at seven threads beside the
+release run, in 62 minutes, then finished (``make eco finish LEVEL=xeng_top``) and checked
+with ``signoff run signoff/xeng_top.toml --only slack,clocks,electrical --out
+build/signoff/top_e4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r4 (ECO top-e3)
+     - top-e4
+   * - Cells added or changed by the ECO
+     - 616
+     - 573
+   * - Setup worst, SS ``func``
+     - -21.9 ps, 21 endpoints
+     - -3.0 ps, 1 endpoint (``u_egress_arb.word_q[0]`` to ``eg_tdata[7]``)
+   * - Hold worst
+     - -13.2 ps at FF
+     - +5.1 ps at FF
+   * - Removal, ``shift``
+     - met
+     - +32.4 ps at FF
+   * - Data slew over 320 ps, SS
+     - 5 pins, worst 402.5 ps
+     - 3 pins, worst 362.7 ps (``wire17842/A``)
+   * - Clocks (slew, port-register skew)
+     - pass
+     - pass, clock slew 41.2 ps at TT
+
+The remaining setup path runs from ``u_egress_arb`` into the egress port's registers, whose
+clock arrives 81 ps before the launching register's. The ECO had repaired setup to +27.6 ps;
+its hold buffers and port delay cells then took it to +3.4 ps before routing, and the reroute
+to -3.0 ps. The remaining slew pins are on nets that the repair made or changed in the west
+strip, where placement estimates read 84 to 214 ps and extraction 339 to 363 ps: the routed
+wire of ``net8389``, 99 um between its pins, holds 43.2 fF against 17 fF for its Steiner
+tree, a detour of about 2.5 times.
+
+Run top-e5 (stopped): scaled estimates for the changed nets
+------------------------------------------------------------
+
+Run top-e5 tried the ECO of top-e4 with two changes, kept out of the repository: the
+placement estimate at 1.27 times the platform's signal wire resistance and capacitance (the
+factor that takes the two stage-G nets' estimated slew to their extracted slew), and a last
+pass of setup repair without buffer removal, then hold, after the port delay cells. It was
+stopped when its detailed route began, because the release run's ECO started at the same
+time and the two sessions held 40 GB of the machine's 47 GB. Its log gave, before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO
+     - top-e4 (nominal estimate)
+     - top-e5 (1.27 times)
+   * - Setup after the repair in ``func``
+     - +27.6 ps
+     - +27.6 ps
+   * - Setup after the hold and port delay cells
+     - +3.4 ps
+     - -22.9 ps
+   * - Setup after the last pass
+     -
+     - -18.0 ps, 37 endpoints
+   * - Setup after routing, extracted
+     - -3.0 ps
+     - not reached
+   * - Slew buffers added
+     - 37
+     - 55
+
+The nominal estimate read setup 6 ps better than extraction after routing in top-e4, while
+the scaled one read it 20 ps worse than that, on the same cells. A scale over every
+changed net therefore misjudges setup, and it would not reach ``net8389``, whose extracted
+slew is 4.3 times its estimate because of a detour. The slew of the west strip's long nets
+needs a fix where they are routed. The ECO in the repository stays that of top-e4.
+
