@@ -579,9 +579,12 @@ The remaining setup path runs from ``u_egress_arb`` into the egress port's regis
 clock arrives 81 ps before the launching register's. The ECO had repaired setup to +27.6 ps;
 its hold buffers and port delay cells then took it to +3.4 ps before routing, and the reroute
 to -3.0 ps. The remaining slew pins are on nets that the repair made or changed in the west
-strip, where placement estimates read 84 to 214 ps and extraction 339 to 363 ps: the routed
-wire of ``net8389``, 99 um between its pins, holds 43.2 fF against 17 fF for its Steiner
-tree, a detour of about 2.5 times.
+strip, where placement estimates read 84 to 214 ps and extraction 339 to 363 ps. Read from
+the final database's wires: ``net8389``, 99 um between its pins, has 282 um of wire (43.2 fF
+against 17 fF for its Steiner tree), and the two nets to ``tile_data[49]`` and
+``tile_data[112]`` run their 176 and 179 um almost all on M2 and M3, the two thinnest
+routing layers. Neither shows at placement, so the estimate cannot repair them; their layers
+and detours are set by the routing stage.
 
 Run top-e5 (stopped): scaled estimates for the changed nets
 ------------------------------------------------------------
