@@ -405,6 +405,17 @@ Area is the standard-cell area in um2, macros aside.
      -
      -
      -
+   * - top-e6
+     - b16cbde, variant
+     - top
+     - ECO as top-e4, with the new cells legalized after the slew repair, 17 buffers splitting the nets that the repair made or changed at 80 um, and setup and hold repaired again last; router ended at its 20th pass on 2 spacing markers against tile 0's west edge, so no database was written
+     - +18.7 before routing (estimated)
+     - 0
+     - +8.0 (FF) before routing
+     -
+     - 2 markers
+     -
+     -
 
 Records
 -------

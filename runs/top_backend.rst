@@ -624,3 +624,24 @@ changed net therefore misjudges setup, and it would not reach ``net8389``, whose
 slew is 4.3 times its estimate because of a detour. The slew of the west strip's long nets
 needs a fix where they are routed. The ECO in the repository stays that of top-e4.
 
+Run top-e6 (failed): long nets split, setup repaired last
+---------------------------------------------------------
+
+The two stage-G nets of run top-e4 came from buffers that the slew repair had put over
+tile 0 and that legalizing then carried on to the west strip, 47 um from where the repair had
+judged them; ``net8389`` has to run round tile 0 from the channel east of it. Run top-e6
+tried the ECO of top-e4 with three changes, kept out of the repository: the new cells are
+legalized right after the slew repair; each net that a new cell drives or loads gets a
+buffer wherever a load lies more than 80 um from its driver, halfway or, where a tile or SRAM
+covers halfway, beside the edge that both wires can reach round it (17 buffers, one of them
+north of tile 0 on ``net8389``); and setup is repaired again without buffer removal after
+the hold and port delay cells, then hold. Before routing the ECO read setup +18.7 ps and
+hold +8.0 ps at FF on extracted and estimated parasitics, against +3.4 ps in top-e4. It ran
+beside the release run's ECO and sign-off, frozen for 18 minutes while both ECOs' routers
+would not fit in memory, and its router then took 88 minutes on a machine loaded past its
+cores. The router ended its 20th pass on two spacing markers against tile 0's obstruction at
+its west edge (x = 11.66 um, y = 326.7 um on M2 and 330.9 um on M4), in the 10 um west strip
+where the split buffers of the stage-G nets stand, so the ECO stopped with its error and
+wrote no database. The next attempt needs the west strip's split buffers kept clear of the
+tile's edge, or fewer of them there.
+
