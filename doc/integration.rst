@@ -7,11 +7,11 @@ west edge, visibilities leave on the east edge, and the AHB-Lite port, clocks, r
 test pins are on the south edge. What the ports and registers do is given in *Interface*,
 and the plan of the block in the *Canastero-XENG specification*.
 
-Each figure on this page names the run that measured it. Runs tile-r5 and tile-r6 are the
-signed-off tile, the second a rebuild with the same views. Run top-r4 is the routed top
-after its timing ECO, which has not passed sign-off, so its figures will change when the top
-is routed again. Times are at SS (0.63 V, 100 C) unless a row says
-otherwise.
+Each figure on this page names the run that measured it. Runs tile-r7 and top-r5 are the
+two levels as built for release 1.0 (commit fc777ae) from a fresh clone; the tile gives
+SIGNOFF PASS there, and the top does not (see Open items), so the top's figures will change
+when it is closed. Runs tile-r5 and tile-r6 built the same tile before. Times are at SS
+(0.63 V, 100 C) unless a row says otherwise.
 
 .. figure:: ../runs/pictures/xeng_top_units.png
    :width: 100%
@@ -67,8 +67,9 @@ A driving cell on the clock port would add about 25 ps to every arc, which your 
 would then count again, so the views are written without one. Drive the block's ports from
 your own cells.
 
-The hand-off folder was last built from runs tile-r5 and top-r2, and has not been built
-from run top-r4. The tile's views are those of run tile-r5.
+The hand-off folder of release 1.0 was built by ``make handoff`` from commit fc777ae in
+runs tile-r7 and top-r5: 22 views, 1,230,878,941 bytes, every size and checksum as its
+manifest lists, and the withdrawn-macro check passed on the folder (33 files).
 
 Clock latency
 -------------
@@ -87,10 +88,10 @@ the edge at the block's clock pin.
    ================================================  ========  ========  ========  ==========================
    Figure                                            SS        TT        FF        Run
    ================================================  ========  ========  ========  ==========================
-   ``clk``, mean arrival at the top's registers      412.3 ps  321.3 ps  269.3 ps  top-r4, ``signoff`` clocks
-   ``hclk``, mean arrival at the top's registers     102.1 ps  81.0 ps   69.3 ps   top-r4, ``signoff`` clocks
-   ``clk``, latest sink (limit 595 ps)               487.3 ps  not run   335.8 ps  top-r4 and tile-r6, flat
-   ``clk``, spread of the sinks (limit 100 ps)       77.2 ps   not run   63.7 ps   top-r4 and tile-r6, flat
+   ``clk``, mean arrival at the top's registers      412.8 ps  321.8 ps  269.8 ps  top-r5, ``signoff`` clocks
+   ``hclk``, mean arrival at the top's registers     102.0 ps  81.0 ps   69.3 ps   top-r5, ``signoff`` clocks
+   ``clk``, latest sink (limit 595 ps)               487.4 ps  not run   335.9 ps  top-r5 and tile-r7, flat
+   ``clk``, spread of the sinks (limit 100 ps)       77.1 ps   not run   62.9 ps   top-r5 and tile-r7, flat
    ================================================  ========  ========  ========  ==========================
 
 The ``clk`` sinks include the 40 SRAM clock pins. ``clk`` and ``hclk`` are asynchronous.
@@ -184,15 +185,15 @@ held open and the reset synchronizers bypassed. Hold both pins at 0 in ``func``.
 ==========  ===================================  ========  ======  =======
 Chains      Flops                                Clock     Length  Run
 ==========  ===================================  ========  ======  =======
-0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r6
-16 to 19    the top's core flops                 ``clk``   2,038   top-r4
-20          the top's fabric flops               ``hclk``  119     top-r4
+0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r7
+16 to 19    the top's core flops                 ``clk``   2,038   top-r5
+20          the top's fabric flops               ``hclk``  119     top-r5
 ==========  ===================================  ========  ======  =======
 
 Every scan flop passes on its inverted output, so a chain of odd length (chain 20) delivers
 its input inverted. Synchronizer flops are in no chain. The chains are stitched by
 location in the layout, so their lengths can change at each placement of the top.
-``make scan-shift`` shifted every chain of the routed netlists of runs tile-r6 and top-r4
+``make scan-shift`` shifted every chain of the routed netlists of runs tile-r7 and top-r5
 and found all 21 correct. No capture cycle and no test patterns have been run.
 
 Power
@@ -204,7 +205,7 @@ analysed with bumps at a 50 um pitch on each rail, with the VSS bumps offset by 
 pitch in both directions. Each bump is modelled as source points where its net's M8 and M9
 straps cross under its 16 um pad. ``flow/xeng_top/bumps.tcl`` finds the points on the
 top's grid and writes them to ``signoff/xeng_top.bumps.toml``, which gives 63 VDD bumps
-with 180 points and 48 VSS bumps with 192 points (runs top-r2 to top-r4).
+with 180 points and 48 VSS bumps with 192 points (runs top-r2 to top-r5).
 
 The static drop limit of 3% per rail (18.9 mV) is shared as 0.5% inside a tile, measured
 from the tile's M6 supply pins, and 2.5% at the top. The analysis holds every bump point
@@ -215,16 +216,16 @@ block.
 Level                Limit  VDD               VSS
 ===================  =====  ================  ===============================
 Tile (run tile-r5)   0.5%   0.41% (2.86 mV)   0.34% (2.40 mV)
-Top (run top-r4)     2.5%   1.81% (12.7 mV)   2.17% (15.2 mV)
+Top (run top-r5)     2.5%   1.81% (12.7 mV)   2.17% (15.2 mV)
 ===================  =====  ================  ===============================
 
 =============================================  ==========================  ==========================================
 Power                                          Value                       Run
 =============================================  ==========================  ==========================================
-Standard cells at full load, SS                65.03 mW                    ``make idle-power`` on tile-r6 and top-r4
-Standard cells idle, SS                        5.90 mW (9.07%, limit 15%)  ``make idle-power`` on tile-r6 and top-r4
-SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r6 and top-r4
-Whole block on the bench's workload run, TT    304.1 mW                    top-r4, ``signoff`` power
+Standard cells at full load, SS                65.03 mW                    ``make idle-power`` on tile-r7 and top-r5
+Standard cells idle, SS                        5.89 mW (9.06%, limit 15%)  ``make idle-power`` on tile-r7 and top-r5
+SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r7 and top-r5
+Whole block on the bench's workload run, TT    304.1 mW                    top-r5, ``signoff`` power
 =============================================  ==========================  ==========================================
 
 Idle means ``ENABLE`` low with both clocks running and samples arriving. The sign-off
@@ -240,7 +241,7 @@ level-2 and level-3 SRAM pairs facing each other across 30 um fold channels, and
 strip along the south edge. The 30 um at the east end of the tile row is the egress strip.
 Signals are routed on M2 to M7, and M1 holds only the cells' pins.
 
-.. list-table:: Pins (run top-r4)
+.. list-table:: Pins (run top-r5)
    :header-rows: 1
    :widths: 50 12 10 28
 
@@ -290,15 +291,15 @@ every register and SRAM clock pin and the worst setup and hold, and it fails whe
 other files, such as those of the hand-off folder, set ``FLAT_TOP_NETLIST``,
 ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and ``FLAT_TILE_SPEF``.
 
-.. table:: Flat timing (runs tile-r6 and top-r4)
+.. table:: Flat timing (runs tile-r7 and top-r5)
 
    ==================  ===========  ==========
    Corner and mode     Setup worst  Hold worst
    ==================  ===========  ==========
-   SS ``func``         -11.9 ps     +19.9 ps
-   SS ``shift``        +745.0 ps    +19.9 ps
-   FF ``func``         +142.3 ps    -13.2 ps
-   FF ``shift``        +865.4 ps    -13.2 ps
+   SS ``func``         -3.0 ps      +20.1 ps
+   SS ``shift``        +746.2 ps    +20.1 ps
+   FF ``func``         +179.0 ps    +5.1 ps
+   FF ``shift``        +865.9 ps    +5.1 ps
    ==================  ===========  ==========
 
 Estimates and partial checks
@@ -316,7 +317,7 @@ figure of run tile-r5 and traces LVS to the tile's pins without looking inside. 
 ``make flat-timing`` times through the tiles' own netlists. The tile passed its own LVS in
 run tile-r5.
 
-Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r4
+Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r5
 and on 36 of the tile's 162 in run tile-r5, and it does not judge the rules that the kit's
 own blocks break too (18 rules at the top, 10 at the tile). The kit has no LVS deck, so LVS
 traces metal and vias to the cells' pins and extracts no devices. The kit has no antenna
@@ -326,31 +327,28 @@ rules, so antenna was not checked. Equivalence was checked with ``scan_en`` and
 Open items
 ----------
 
-The top is not signed off. Its open items, from ``signoff/pending``, stand as follows in
-run top-r4, after its timing ECO:
+The top is not signed off in release 1.0. Its open items, from ``signoff/pending``, stand as
+follows in run top-r5:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - State in run top-r4
+     - State in run top-r5
    * - Setup
-     - -21.9 ps at SS in ``func`` on 21 endpoints, the egress port's registers (worst from
-       ``eg_tready`` to ``eg_tdata[1]``), on nets that the ECO's full reroute lengthened
-   * - Hold
-     - -13.2 ps at FF on one scan path, into ``u_cascade.beat_q[236]``
+     - -3.0 ps at SS in ``func`` on one endpoint, from ``u_egress_arb.word_q[0]`` into the
+       egress port's register ``eg_tdata[7]``, which is clocked 81 ps before the launching
+       register; every other mode and corner meets setup
    * - Slew
-     - 5 pins over the 320 ps limit at SS, worst 402.5 ps at ``tile_data[49]`` of the sample
-       fan-out's stage G
+     - 3 pins over the 320 ps limit at SS, worst 362.7 ps, on nets beside tile 0 in the west
+       strip that the timing ECO made or changed
    * - Flat timing
-     - Fails on the same setup and hold paths (-11.9 ps and -13.2 ps); the clock skew over the
-       hierarchy passes at 77.2 ps
+     - Fails on the same setup path (-3.0 ps); hold, every ``shift`` path and the clock skew
+       over the hierarchy (77.1 ps) pass
    * - Recorded figures
      - The top's figures are recorded once its sign-off run is clean.
-   * - Clean checkout
-     - ``make signoff`` from a clean checkout has given no verdict on the top
 
-The clock slew, the port-register skew, the reset removal, the static drop, DRC, LVS and
-gate simulation pass in run top-r4. Figures elsewhere on this page that name run top-r2 or
-tile-r5 were not measured again.
+Hold, removal, the clock slew, the port-register skew, the static drop, DRC, LVS, power,
+equivalence and gate simulation pass in run top-r5. Figures elsewhere on this page that
+name run tile-r5 or top-r2 were not measured again.

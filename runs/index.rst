@@ -416,6 +416,28 @@ Area is the standard-cell area in um2, macros aside.
      - 2 markers
      -
      -
+   * - tile-r7
+     - fc777ae
+     - tile
+     - release 1.0 from a fresh clone, eight threads; every sign-off figure but the RTL simulation time as in tile-r6; whole sign-off: SIGNOFF PASS, with --release too
+     - +22.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 23,133 without fill
+     - 2,910
+   * - top-r5
+     - fc777ae
+     - top
+     - release 1.0 from a fresh clone, eight threads; routed database identical to top-r4's, ECO database to top-e4's; whole sign-off: SIGNOFF OPEN, 28 passed, open on slack, electrical and record
+     - -3.0 (sign-off)
+     - -3.0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 62,646 without fill
+     - 8,343
 
 Records
 -------
@@ -431,6 +453,7 @@ Records
    top_backend
    top_sample_fanout
    top_ir
+   release_1_0
 
 RTL freeze
 ----------

@@ -11,19 +11,31 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: not signed off.** The tile `xeng_tile` gives SIGNOFF PASS on its routed database
-and GDS (runs tile-r5 and tile-r6, the second a rebuild with identical DEF, netlist and
-views). The top `xeng_top` was routed again as run top-r4, on a clock tree that feeds the
-north strip's sample stages from taps of their own, and went through the timing ECO, which
-now repairs both modes in one session and routes every net again. Over the hierarchy the
-clock skew now passes (77.2 ps at SS, 113.9 ps in top-r3), and so do the clock slew, the
-port-register skew, the reset removal, every `shift` path, the static drop, DRC, LVS and
-gate simulation. The ECO's full reroute lengthened a few nets, so the top's whole sign-off
-run gives SIGNOFF FAIL on setup (-21.9 ps at SS on the egress port's registers), hold
-(-13.2 ps at FF on one scan path) and slew (5 pins, worst 402.5 ps at the sample fan-out's
-stage G), and flat timing fails on the same paths. The top's figures are not recorded, and
-`make signoff` has not been run from a clean checkout on this flow. Every open item is in
-`signoff/pending` with its figure, and in the table below. No release has been made.
+**Status: not signed off.** Release 1.0 (commit fc777ae) was built from a fresh clone with
+an empty build folder. Its tile `xeng_tile` gives SIGNOFF PASS, with `--release` too. Its
+top `xeng_top` passes 28 of the sign-off command's checks, among them clocks, hold,
+removal, the static drop, DRC, LVS, gate simulation, equivalence and power, but is open on
+three: setup is 3.0 ps short at SS on one path into the egress port's registers, three
+pins on nets beside tile 0 are over the 320 ps slew limit (worst 362.7 ps), and its figures
+are not recorded while those two are open. Flat timing over the hierarchy fails on the same
+setup path and passes everything else (clock skew 77.1 ps, limit 100 ps). So the block is
+not signed off, and `make signoff` fails (on flat timing; the top's run ends SIGNOFF OPEN). Every open item is in `signoff/pending`
+with its figure and cause, and in the table below.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | fc777ae |
+| Built | 2026-12-26, fresh clone, empty build folder and `HOME`, `NUM_THREADS=8`, runs tile-r7 and top-r5 |
+| `make signoff` | fails on flat timing only (`signoff: FAIL: flat-timing`); tile SIGNOFF PASS, top SIGNOFF OPEN on its pending items, every project check but flat timing passes |
+| `make handoff` | passes: 22 views with a checked manifest, withdrawn-macro check passed on the folder |
+| `signoff run signoff/xeng_tile.toml --release` | SIGNOFF PASS xeng_tile |
+| `signoff run signoff/xeng_top.toml --release` | SIGNOFF FAIL xeng_top (not signed off): 28 passed; failed: slack, electrical, record |
+| Open | top setup -3.0 ps at SS `func` (1 endpoint, `u_egress_arb.word_q[0]` to `eg_tdata[7]`); top slew, 3 pins over 320 ps (worst 362.7 ps, west strip beside tile 0); top figures not recorded; flat timing fails on the same setup path |
+
+The release record, with every verdict, time and figure, is `runs/release_1_0.rst`. The
+hand-off folder of this release is what `make handoff` builds from that commit.
 
 ## Targets and measured results
 
@@ -31,31 +43,32 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r6 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | -21.9 ps at SS in `func`, 21 endpoints at the egress port's registers (top-r3, without the ECO: +19.6 ps) | top-r4 `signoff` slack | not met |
-| Hold at SS and FF, tile | >= 0 | +5.6 ps, extracted | tile-r6 `signoff` slack | met |
-| Hold at SS and FF, top | >= 0 | -13.2 ps at FF, one scan path; removal and every other hold path met (top-r3: -12.1 ps, removal -52.7 ps) | top-r4 `signoff` slack | not met |
-| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff --early` sdc | met |
-| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,221 cells) | `make check-vt` on tile-r6 and top-r4 | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included (top-r3: 113.9 ps) | `make flat-timing` on tile-r6 and top-r4 | met |
-| Idle standard-cell power | at most 15% of full load | 9.07% (5.90 of 65.03 mW) | `make idle-power` on tile-r6 and top-r4, extracted | met |
-| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` | met |
-| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` | met |
-| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r6 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV); was VSS 3.47% in top-r2 | top-r4 `signoff` ir | met |
-| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` | met |
-| Throughput | 64 complex MACs a cycle | 64.000 | bench `test=workload` | met |
-| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized | tile-r6 `signoff` size | met |
-| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 62,689 placed and routed | top-r4 `signoff` size | met |
-| No 256x128 instance | none | none in sources, netlists, DEF or GDS | `make check-withdrawn` | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r6 and top-r4 | met |
-| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage at b883f1f | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants at b883f1f | met |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level | tile-r6 and top-r4 `signoff` gatesim | met |
-| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r4 `signoff` | met |
-| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 5 pins at SS, worst 402.5 ps at the sample fan-out's stage G (top-r3: 49 pins, worst 1.011 ns); clocks within the limit (top-r3: 67.3 ps) | top-r4 `signoff` electrical and clocks | data not met, clocks met |
-| Port-register skew, top | 50 ps | within the limit at SS, TT and FF | top-r4 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed); top: SIGNOFF FAIL, 27 checks passed, open on slack and electrical (see `signoff/pending`) | tile-r6; top-r4 | tile met, top not met |
+| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r7 `signoff` slack | met |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | -3.0 ps at SS in `func`, 1 endpoint (`u_egress_arb.word_q[0]` to `eg_tdata[7]`); every other mode and corner met | top-r5 `signoff` slack | not met |
+| Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r7 `signoff` slack | met |
+| Hold at SS and FF, top | >= 0 | +5.1 ps at FF; removal +32.4 ps at FF in `shift` | top-r5 `signoff` slack | met |
+| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r7 and top-r5 | met |
+| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,178 cells) | `make check-vt` on tile-r7 and top-r5 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.4 ps; skew 77.1 ps at SS (62.9 ps at FF), memory clock pins included | `make flat-timing` on tile-r7 and top-r5 | met |
+| Flat timing over the hierarchy | every slack >= 0 | setup -3.0 ps at SS in `func` (the top's path above); hold +5.1 ps at FF; every `shift` path met | `make flat-timing` on tile-r7 and top-r5 | not met |
+| Idle standard-cell power | at most 15% of full load | 9.06% (5.890 of 65.033 mW) | `make idle-power` on tile-r7 and top-r5, extracted | met |
+| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` at fc777ae | met |
+| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` at fc777ae | met |
+| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r7 `signoff` ir | met |
+| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-r5 `signoff` ir | met |
+| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-r5 | met |
+| Throughput | 64 complex MACs a cycle | 64.000 | `signoff` bench `test=workload` at fc777ae | met |
+| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r7 `signoff` size | met |
+| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 62,646 placed and routed | top-r5 `signoff` size | met |
+| No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at fc777ae | met |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r7 and top-r5 | met |
+| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r7 and top-r5 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r7 and top-r5 | met |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level | tile-r7 and top-r5 `signoff` gatesim | met |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r5 `signoff` | met |
+| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 3 pins at SS, worst 362.7 ps, on nets beside tile 0 in the west strip; clocks 41.2 ps at TT | top-r5 `signoff` electrical and clocks | data not met, clocks met |
+| Port-register skew, top | 50 ps | 26.3 ps at SS, 29.9 ps at FF | top-r5 `signoff` clocks | met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: SIGNOFF OPEN, 28 checks passed, open on slack, electrical and record (see `signoff/pending`) | tile-r7; top-r5 (release 1.0) | tile met, top not met |
 
 ## RTL freeze
 
