@@ -401,21 +401,28 @@ Timing ECO
 
 The top's routed database goes through a scripted timing ECO before finishing, in one
 OpenROAD session. It times the routed database on parasitics extracted just before, at SS
-and FF; each net that the repair changes loses its extracted parasitics and takes a
+and FF. Each net that the repair changes loses its extracted parasitics and takes a
 placement estimate until it is routed. In ``func`` it repairs slew and capacitance (with the
-scan enable's case analysis lifted, so that the enable's own net is repaired too), puts a
-buffer ahead of the far registers of any clock leaf over 50 ps of slew at SS, and repairs
-setup to 10 ps and hold to 8 ps. Each pin that an input port reaches with less than 30 ps of
-hold slack then gets delay cells of its own, while its setup slack leaves 60 ps, because
-flat timing over the hierarchy reads the port budgets against a mean clock arrival that
-includes the tiles' earlier inner sinks. The reset ports' removal, which only ``shift``
-times, is then timed in the same session on a view of ``func`` with the resets' hold
-exceptions lifted and the ``shift`` minimum input delay, and its pins get delay cells the
-same way. Only new and resized cells are legalized, and every other cell stays where it
-was. Every signal net is then routed again from its global route, since a detailed route of
-the changed nets alone stopped on pins that no change had touched; a pin without an access
-point has its net's wires taken off and the router run again, and antennas are checked and
-repaired after it. The tile needs no ECO.
+scan enable's case analysis lifted, so that the enable's own net is repaired too) and
+legalizes the new cells. Each net that a new cell drives or loads is then split wherever a
+load lies more than 80 um from its driver, with a buffer halfway, or beside the tile or SRAM
+that covers the halfway point, on the side that the wire must pass anyway. The placement
+estimate cannot see a wire that must go round a tile, or one that runs its whole length on
+M2 and M3. The ECO then puts a buffer ahead of the far registers of any clock leaf over 50
+ps of slew at SS, and repairs setup to 10 ps and hold to 8 ps. Each pin that an input port
+reaches with less than 30 ps of hold slack then gets delay cells of its own, while its setup
+slack leaves 60 ps, because flat timing over the hierarchy reads the port budgets against a
+mean clock arrival that includes the tiles' earlier inner sinks. The reset ports' removal,
+which only ``shift`` times, is then timed in the same session on a view of ``func`` with the
+resets' hold exceptions lifted and the ``shift`` minimum input delay, and its pins get delay
+cells the same way. Setup is then repaired once more without removing buffers, and hold
+after it, since the hold buffers and delay cells load the nets that they join. Only new and
+resized cells are legalized, and every other cell stays where it was. Every signal net is
+then routed again from its global route, since a detailed route of the changed nets alone
+stopped on pins that no change had touched. A pin without an access point has its net's
+wires taken off and the router runs again. Where the router ends with markers, the wires of
+the nets at each marker and of every cell and tile pin within 3 um of it are taken off, and
+the router runs again. Antennas are checked and repaired after it. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

@@ -51,11 +51,12 @@ proc removal_misses {corner margin} {
   return $misses
 }
 
-# Figures before each mode's repair
-proc report_eco {mode} {
+# Figures before each view's repair, and after the last one
+# Unchanged nets carry extracted parasitics, changed ones the placement estimate.
+proc report_eco {file heading} {
   global build_dir
-  utl::teeFileBegin $build_dir/6_eco.before_$mode.rpt
-  puts "6_eco: before the repair in $mode, extracted parasitics"
+  utl::teeFileBegin $build_dir/6_eco.$file.rpt
+  puts "6_eco: $heading"
   report_corner_slack
   foreach corner {slow fast} {
     puts "removal $corner: [llength [removal_misses $corner 0]] pins below 0"
@@ -63,7 +64,7 @@ proc report_eco {mode} {
   report_check_types -max_slew -max_capacitance -violators
   utl::teeFileEnd
 }
-report_eco func
+report_eco before_func "before the repair in func, extracted parasitics"
 
 # Clock leaves whose far registers see a slow edge
 # Repair leaves clock nets alone. Where a register's clock slew at the slow corner is over the level's
@@ -139,6 +140,167 @@ proc repair_port_paths {mode} {
 }
 set delay_index 0
 
+# Legalize only what changed
+# Cells that are where they were before the ECO, with the same master, are locked meanwhile. Returns the
+# number of cells added or changed.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $changed
+}
+
+# Long nets that the repair made or changed
+# The placement estimate cannot see how a net will be routed: in run top-e4, two nets that the slew repair
+# gave to stage G registers on the west edge ran 176 and 179 um almost all on M2 and M3, and one whose load
+# it replaced took 282 um of wire for 99 um between its pins, to 339 to 363 ps of slew where the estimate
+# read 84 to 214 ps. On each net with a new cell as driver or load, the loads farther than the level's
+# length from the driver get a buffer of their own halfway between, or beside the block that covers that
+# point, until every such net is within it. It runs on legal positions, since the slew repair puts buffers
+# over the tiles: legalizing carried the load of that net 47 um on to the west strip. Clock nets and nets
+# with a port are left alone.
+# Whether a box blocks both L-shaped wires between two points
+proc l_blocked {box ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  set blocked 1
+  foreach corner [list [list $bx $ay] [list $ax $by]] {
+    lassign $corner cx cy
+    if {![segment_crosses $box $ax $ay $cx $cy] && ![segment_crosses $box $cx $cy $bx $by]} {
+      set blocked 0
+    }
+  }
+  return $blocked
+}
+
+# Whether an upright or level segment passes through a box's inside
+proc segment_crosses {box ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  if {$ay == $by} {
+    return [expr {$ay > $y0 && $ay < $y1 && min($ax, $bx) < $x1 && max($ax, $bx) > $x0}]
+  }
+  return [expr {$ax > $x0 && $ax < $x1 && min($ay, $by) < $y1 && max($ay, $by) > $y0}]
+}
+
+proc split_long_nets {before} {
+  global eco_split_length eco_split_buffer
+  set block [ord::get_db_block]
+  set limit [expr {round($eco_split_length * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  # Outlines of the tiles and SRAMs, with the halo that placement keeps
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 4 && [dict size $nets]} {incr round} {
+    set next {}
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set far {}
+      set far_x 0
+      set far_y 0
+      foreach load $loads {
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set box [$load getBBox]
+          set x [$box xCenter]
+          set y [$box yCenter]
+        } else {
+          lassign [$inst getLocation] x y
+        }
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+          lappend far "[$inst getName]/[[$load getMTerm] getName]"
+          incr far_x $x
+          incr far_y $y
+        }
+      }
+      if {![llength $far]} continue
+      set count [llength $far]
+      # Halfway, or where a block covers that, the point beside the block's edge that the two wires can reach
+      # most directly around it
+      set load_x [expr {$far_x / $count}]
+      set load_y [expr {$far_y / $count}]
+      set x [expr {($driver_x + $load_x) / 2}]
+      set y [expr {($driver_y + $load_y) / 2}]
+      foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set best {}
+          foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $point px py
+            set cost [expr {abs($px - $driver_x) + abs($py - $driver_y) + abs($px - $load_x) + abs($py - $load_y)}]
+            if {[l_blocked $box $driver_x $driver_y $px $py] || [l_blocked $box $px $py $load_x $load_y]} {
+              set cost [expr {$cost + 4 * ($x1 - $x0 + $y1 - $y0)}]
+            }
+            if {![llength $best] || $cost < [lindex $best 0]} {
+              set best [list $cost $px $py]
+            }
+          }
+          lassign $best -> x y
+          break
+        }
+      }
+      # A point beside a block can fall where the driver already stands: the net is then left as it is.
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $limit / 4} continue
+      set pins [lmap pin $far {sta::find_pin [string map {\\ {}} $pin]}]
+      insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins \
+        -buffer_name eco_split_buffer -net_name eco_split_net
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
+      $buffer setLocation $x $y
+      incr added
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set next [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "6_eco: $added buffers on long nets that the repair made or changed"
+}
+
 # Repair in func on the extracted parasitics
 # Changed nets take placement estimates meanwhile. The scan enable is held by case analysis, which repair
 # leaves alone, so the hold is lifted while its slew is repaired.
@@ -146,6 +308,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $test_ports]
+legalize_changed $before
+split_long_nets $before
 repair_clock_leaves
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -153,30 +317,22 @@ repair_port_paths func
 
 # Removal at the reset synchronizers, which only shift times
 eco_removal_view
-report_eco removal
+report_eco before_removal "before the repair in removal, extracted and estimated parasitics"
 repair_port_paths removal
 
-# Legalize only what changed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } elseif {![[$inst getMaster] isBlock]} {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# Setup again, with the hold buffers and delay cells in place
+# They load the nets that they join: in run top-e4 setup fell from 27.6 ps after its repair to 3.4 ps before
+# routing, and to -3.0 ps after it. Buffers are not removed in this pass, so that the hold buffers and delay
+# cells stay, and hold is repaired once more after it.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+report_eco repaired "after the repair, extracted and estimated parasitics"
+
+# Legalize the changed cells
+set changed [legalize_changed $before]
 check_placement -verbose
 global_connect
-puts "6_eco: [llength $changed] cells added or changed"
+puts "6_eco: $changed cells added or changed"
 
 # Finish the global routes of the changed nets
 global_route -end_incremental
@@ -195,17 +351,72 @@ foreach net [$block getNets] {
 }
 puts "6_eco: wires taken off $rerouted nets"
 
+# Nets at the router's markers and those of the cells around them
+# The markers are read from the router's report, and a block's pins count as cells. Returns the number of nets
+# whose wires were taken off.
+proc clear_markers {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  foreach {-> x0 y0 x1 y1} $boxes {
+    set x0 [expr {round(($x0 - $reach) * $dbu)}]
+    set y0 [expr {round(($y0 - $reach) * $dbu)}]
+    set x1 [expr {round(($x1 + $reach) * $dbu)}]
+    set y1 [expr {round(($y1 + $reach) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[[$inst getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        }
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "6_eco: [expr {[llength $boxes] / 5}] markers left, wires taken off [dict size $nets] nets around them"
+  return [dict size $nets]
+}
+
 # Detailed route
 # A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
-# are removed too and the router runs again. The router's messages are kept in a file to find the pin.
+# are removed too and the router runs again. The router's messages are kept in a file to find the pin. In run
+# top-e6 the router ended with two spacing markers against tile 0's west edge, among its sample pins, which
+# twenty rounds did not move: the nets at the markers and around them are then routed again from their guides.
 set routed 0
-for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
+for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
   set route_log $build_dir/6_eco.route.$attempt.log
   utl::teeFileBegin $route_log
   set failed [catch {detailed_route -output_drc $build_dir/6_eco.drc.rpt -droute_end_iter 20 -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} {
-    set routed 1
+    if {[detailed_route_num_drvs] == 0} {
+      set routed 1
+    } else {
+      file copy -force $build_dir/6_eco.drc.rpt $build_dir/6_eco.drc.$attempt.rpt
+      clear_markers $build_dir/6_eco.drc.rpt 3.0
+    }
     continue
   }
   set handle [open $route_log]
@@ -228,7 +439,7 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
   }
 }
 if {!$routed} {
-  error "6_eco: detailed route did not finish"
+  error "6_eco: detailed route did not finish clean"
 }
 
 # Repair antennas on the rerouted nets

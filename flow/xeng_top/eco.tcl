@@ -8,6 +8,12 @@ set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 8
 
+# Longest distance from a driver to a load on the nets that the repair makes or changes, and the buffer that
+# splits a longer one
+# By the square of the length, the wire that gave 344 ps over 179 um gives about 70 ps over 80 um.
+set eco_split_length 80.0
+set eco_split_buffer BUFx4f_ASAP7_75t_L
+
 # Port paths
 # The ports' budgets follow the registers' mean clock arrival. Flat timing over the hierarchy takes that mean
 # over the tiles' inner registers too, which lay earlier: in run top-r3 it read rst_n's removal and the chain
