@@ -122,12 +122,15 @@ CTS_SCRIPT := $(or $(LEVEL_CTS),flow/scripts/5_cts.tcl)
 CTS_INPUTS := $(BUILD)/4_place.odb $(BACK_END_COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $(LEVEL_ROUTE)
 
-# A level with ECO settings of its own gets a timing ECO on its routed database, in func and then in shift in
-# one session, and finishing starts from the ECO's database.
+# A level with ECO settings of its own gets a timing ECO on its routed database in two rounds, and finishing
+# starts from the second. The first repairs and routes every net again, the second repairs what those routes
+# changed and routes only its own changes.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
-FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco,6_route)
-ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/extract.tcl $(LEVEL_ECO) \
-  $(LEVEL_ROUTE)
+FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco_final,6_route)
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
+ECO_FINAL_INPUTS := $(BUILD)/6_eco.odb $(BACK_END_COMMON) flow/scripts/6_eco_final.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
 FINISH_INPUTS := $(BUILD)/$(FINISH_SOURCE).odb $(BACK_END_COMMON) flow/scripts/7_finish.tcl flow/scripts/stream_gds.py
 export FINISH_SOURCE
 
@@ -145,6 +148,8 @@ $(STAMPS)/6_route.sha256: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/6_route.sha256: $(BUILD)/5_cts.odb
 $(STAMPS)/6_eco.sha256: STAGE_INPUTS = $(ECO_INPUTS)
 $(STAMPS)/6_eco.sha256: $(BUILD)/6_route.odb
+$(STAMPS)/6_eco_final.sha256: STAGE_INPUTS = $(ECO_FINAL_INPUTS)
+$(STAMPS)/6_eco_final.sha256: $(BUILD)/6_eco.odb
 $(STAMPS)/7_finish.sha256: STAGE_INPUTS = $(FINISH_INPUTS)
 $(STAMPS)/7_finish.sha256: $(BUILD)/$(FINISH_SOURCE).odb
 
@@ -161,6 +166,12 @@ $(BUILD)/6_eco.odb: $(STAMPS)/6_eco.sha256
 	EXTRACT_SOURCE=6_route EXTRACT_SPEF=$(BUILD)/6_eco.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(LOGS)/6_eco.extract.log | $(PROGRESS)
 	$(FLOW_OPENROAD) flow/scripts/6_eco.tcl 2>&1 | tee $(LOGS)/6_eco.log | $(PROGRESS)
+
+$(BUILD)/6_eco_final.odb: $(STAMPS)/6_eco_final.sha256
+	@mkdir -p $(LOGS)
+	EXTRACT_SOURCE=6_eco EXTRACT_SPEF=$(BUILD)/6_eco_final.before.spef $(FLOW_OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(LOGS)/6_eco_final.extract.log | $(PROGRESS)
+	$(FLOW_OPENROAD) flow/scripts/6_eco_final.tcl 2>&1 | tee $(LOGS)/6_eco_final.log | $(PROGRESS)
 
 # The final database, its DEF, netlist and parasitics, then the GDS streamed from the DEF
 $(BUILD)/6_final.odb: $(STAMPS)/7_finish.sha256

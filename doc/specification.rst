@@ -419,10 +419,23 @@ cells the same way. Setup is then repaired once more without removing buffers, a
 after it, since the hold buffers and delay cells load the nets that they join. Only new and
 resized cells are legalized, and every other cell stays where it was. Every signal net is
 then routed again from its global route, since a detailed route of the changed nets alone
-stopped on pins that no change had touched. A pin without an access point has its net's
-wires taken off and the router runs again. Where the router ends with markers, the wires of
-the nets at each marker and of every cell and tile pin within 3 um of it are taken off, and
-the router runs again. Antennas are checked and repaired after it. The tile needs no ECO.
+stopped on pins that no change had touched. For that route, each side of every tile gets a
+band of routing obstruction 0.15 um wide on the layers that run along that side. The band
+keeps vias out of the last tracks beside a tile, where a wire's end would stand within the
+72 nm that M4 keeps from wide metal, and it leaves the tile's pins open, which are on M4 at
+the west and east sides and on M5 at the south side. The bands are taken off once the routes
+are done. A pin without an access point has its net's wires taken off and the router runs
+again. Where the router ends with markers, the wires of the nets at each marker and of every
+cell and tile pin within 3 um of it are taken off, and the router runs again. Antennas are
+checked and repaired after it.
+
+The reroute gives every net a new wire, so the slack and slew that the first round reached
+change once more. A second round, a stage of its own, therefore extracts the rerouted
+database, repairs slew, setup and hold again at the same margins on those parasitics,
+without removing buffers, legalizes the changed cells, and takes the wires off the changed
+cells' nets only. Every other net keeps the wire that its parasitics came from. The changed
+nets are then routed with the same bands and the same handling of missing access points and
+markers, and finishing starts from this round's database. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/scripts/common.tcl
 source flow/scripts/timing.tcl
+source flow/scripts/eco_route.tcl
 stage_start 6_eco
 
 # Open the routed database in func
@@ -140,30 +141,6 @@ proc repair_port_paths {mode} {
 }
 set delay_index 0
 
-# Legalize only what changed
-# Cells that are where they were before the ECO, with the same master, are locked meanwhile. Returns the
-# number of cells added or changed.
-proc legalize_changed {before} {
-  set block [ord::get_db_block]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      incr changed
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  return $changed
-}
 
 # Long nets that the repair made or changed
 # The placement estimate cannot see how a net will be routed: in run top-e4, two nets that the slew repair
@@ -351,112 +328,9 @@ foreach net [$block getNets] {
 }
 puts "6_eco: wires taken off $rerouted nets"
 
-# Nets at the router's markers and those of the cells around them
-# The markers are read from the router's report, and a block's pins count as cells. Returns the number of nets
-# whose wires were taken off.
-proc clear_markers {report reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set nets [dict create]
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-  foreach {-> x0 y0 x1 y1} $boxes {
-    set x0 [expr {round(($x0 - $reach) * $dbu)}]
-    set y0 [expr {round(($y0 - $reach) * $dbu)}]
-    set x1 [expr {round(($x1 + $reach) * $dbu)}]
-    set y1 [expr {round(($y1 + $reach) * $dbu)}]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[[$inst getMaster] isBlock]} {
-          set box [$iterm getBBox]
-          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        }
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "6_eco: [expr {[llength $boxes] / 5}] markers left, wires taken off [dict size $nets] nets around them"
-  return [dict size $nets]
-}
-
-# Detailed route
-# A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
-# are removed too and the router runs again. The router's messages are kept in a file to find the pin. In run
-# top-e6 the router ended with two spacing markers against tile 0's west edge, among its sample pins, which
-# twenty rounds did not move: the nets at the markers and around them are then routed again from their guides.
-set routed 0
-for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
-  set route_log $build_dir/6_eco.route.$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build_dir/6_eco.drc.rpt -droute_end_iter 20 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    if {[detailed_route_num_drvs] == 0} {
-      set routed 1
-    } else {
-      file copy -force $build_dir/6_eco.drc.rpt $build_dir/6_eco.drc.$attempt.rpt
-      clear_markers $build_dir/6_eco.drc.rpt 3.0
-    }
-    continue
-  }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> stuck_inst stuck_pin]} {
-    error $message
-  }
-  set inst [$block findInst $stuck_inst]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $stuck_inst]]
-  }
-  if {$inst eq "NULL"} {
-    error "6_eco: the router's pin $stuck_inst/$stuck_pin names no instance"
-  }
-  set net [[$inst findITerm $stuck_pin] getNet]
-  puts "6_eco: no access point at $stuck_inst/$stuck_pin; routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {!$routed} {
-  error "6_eco: detailed route did not finish clean"
-}
-
-# Repair antennas on the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/6_eco.antenna.rpt]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $build_dir/6_eco.drc.rpt -droute_end_iter 20 -verbose 1
-}
-if {[check_antennas -report_file $build_dir/6_eco.antenna.rpt]} {
-  error "6_eco: antenna violations left after the ECO"
-}
-set violations [detailed_route_num_drvs]
-puts "6_eco: $violations routing violations left"
-if {$violations > 0} {
-  error "6_eco: $violations routing violations after the ECO"
-}
+route_clean 6_eco
 
 # Save
-# Finishing extracts the result again and reports it.
+# The final round extracts the result and repairs what the new routes changed.
 write_db $build_dir/6_eco.odb
 stage_done
