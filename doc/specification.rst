@@ -431,11 +431,16 @@ checked and repaired after it.
 
 The reroute gives every net a new wire, so the slack and slew that the first round reached
 change once more. A second round, a stage of its own, therefore extracts the rerouted
-database, repairs slew, setup and hold again at the same margins on those parasitics,
-without removing buffers, legalizes the changed cells, and takes the wires off the changed
-cells' nets only. Every other net keeps the wire that its parasitics came from. The changed
-nets are then routed with the same bands and the same handling of missing access points and
-markers, and finishing starts from this round's database. The tile needs no ECO.
+database. Each register that captures below the setup margin there, and keeps at least 33 ps
+of hold on its data input and 60 ps of setup on the paths that it launches, first gets a
+buffer of its own ahead of its clock pin. In run top-e11 this delayed two of the egress
+port's registers by 15 and 22 ps, which brought them nearer the mean arrival of the core's
+port registers, since they are clocked about 30 ps before it. The round then repairs slew,
+setup and hold again at the same margins on those parasitics, without removing buffers,
+legalizes the changed cells, and takes the wires off the changed cells' nets only. Every
+other net keeps the wire that its parasitics came from. The changed nets are then routed
+with the same bands and the same handling of missing access points and markers, and
+finishing starts from this round's database. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

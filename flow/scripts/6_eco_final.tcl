@@ -41,9 +41,48 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Registers that capture below the setup margin and have room on their other paths: {register clock_pin}
+proc early_captures {setup_margin hold_room launch_room} {
+  # Take the endpoints first, since a later search frees the paths of this one
+  set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
+  set captures {}
+  foreach endpoint $endpoints {
+    if {[catch {get_cells -of_objects $endpoint} register] || ![llength $register]} continue
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+    set data_pin [get_pins -of_objects $register -filter "lib_pin_name==D"]
+    if {[llength $clock_pin] != 1 || [llength $data_pin] != 1} continue
+    set launch [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0]
+    if {$launch eq "" || [get_property $launch slack] < $launch_room} continue
+    if {[get_property $data_pin slack_min] < $hold_room} continue
+    lappend captures [list $register $clock_pin]
+  }
+  return $captures
+}
+
+# Start the incremental global route
+global_route -start_incremental
+
+# Delay the clock of registers that capture late data and launch early
+# The egress port's registers are clocked about 30 ps before the mean of the core's port registers, and the
+# path into eg_tdata[61] missed setup by 2.1 ps after the second round of run top-e9, while its other paths
+# kept 35 ps of hold and 230 ps of setup. Each such register gets a buffer of its own ahead of its clock
+# pin, which also brings it nearer the port's mean arrival.
+set eco_skew_buffer BUFx2_ASAP7_75t_L
+set index 0
+foreach capture [early_captures $eco_setup_margin [expr {$eco_hold_margin + 25}] 60] {
+  lassign $capture register clock_pin
+  insert_buffer -buffer_cell $eco_skew_buffer -load_pins $clock_pin \
+    -buffer_name eco_skew_buffer_$index -net_name eco_skew_net_$index
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  $buffer setLocation {*}[[sta::sta_to_db_inst $register] getLocation]
+  puts "6_eco_final: clock of [get_full_name $register] delayed behind [$buffer getName]"
+  incr index
+}
+
 # Repair slew, setup and hold at the ECO's margins
 # Buffers are not removed, so that the ECO's hold buffers and delay cells stay.
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
