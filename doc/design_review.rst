@@ -6,8 +6,8 @@ plan, and a second set of cases was read from the plan later. Each finding below
 shown with a concrete failing case. The specification carries every fix. The last column
 names the test or run that covers the finding. Findings D1 to D3 came later, from layout runs and from the
 bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
-P7 from flat timing over the hierarchy on run top-r3, and P8 from the sign-off run of run
-top-r4.
+P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run of run
+top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,35 @@ top-r4.
      - The ECO sets placement estimates on every net and reads the extracted parasitics over
        them, so a changed net takes its estimate.
      - Run top-e4 (setup -3.0 ps, hold met, 3 slew pins); ``signoff`` slack and electrical
+   * - P9
+     - The ECO's route of every net ended twice with wire ends in the gap between two of tile
+       0's M4 sample pins, on vias in the last vertical tracks before the tile's edge, 13 to
+       61 nm from its obstruction where M4 keeps 72 nm from wide metal. Routing the nets
+       around the markers again left four.
+     - high
+     - For each route after the ECO's repairs, every side of every tile gets a band of
+       routing obstruction 0.15 um wide on the layers that run along that side, which keeps
+       vias out of those tracks and leaves the tile's pins open.
+     - Runs top-e6, top-e7 and top-e8 (0 markers); ``signoff`` routing and drc
+   * - P10
+     - The ECO's route of every net gave each net a new wire, so the slack and slew that its
+       repair reached did not hold: setup went from +18.7 ps to -5.3 ps on a path that the
+       ECO had not changed, and one driver rose to 323.6 ps of slew.
+     - high
+     - A second ECO round extracts the rerouted database, repairs it at the same margins and
+       routes only its own changes. A register that still captures below the setup margin,
+       with room on its other paths, first gets a clock buffer of its own, so that the
+       egress fan-out keeps its extracted wires.
+     - Runs top-e8 to top-e11; ``signoff`` slack and electrical; ``make flat-timing``
+   * - P11
+     - ``ahb_hreadyout`` can stay low for up to seven ``hclk`` cycles while ``hresetn`` is
+       asserted, against the interface's rule that it is high during reset. The address
+       phase flops and the reset-wait counter have no reset, so a power-up state with a
+       captured transfer and a count of 7 holds the data phase until the count reaches 6.
+       The final netlist of run top-e8 started from such a state in gate simulation.
+     - medium
+     - Not fixed yet. The wait must apply only once ``hresetn`` has risen, so that the count
+       and the captured transfer are cleared while the port is in reset.
+     - ``signoff`` gatesim on the top-e8 netlist (12 of 24 runs fail, those that start from
+       seed 1); the top-e9 netlist, whose start from seed 1 differs, passes 24 of 24; an
+       Icarus probe of ``ahb_regs`` from that state (run record of top-e8)

@@ -352,3 +352,14 @@ follows in run top-r5:
 Hold, removal, the clock slew, the port-register skew, the static drop, DRC, LVS, power,
 equivalence and gate simulation pass in run top-r5. Figures elsewhere on this page that
 name run tile-r5 or top-r2 were not measured again.
+
+Two findings came after the release. Two ECO changes, bands of routing obstruction beside
+the tiles and a second ECO round with clock buffers for two egress registers, closed the
+slew pins, setup and flat timing (runs top-e8 to top-e11, built in the working build folder
+and not yet from a fresh clone; see ``runs/index.rst``). Gate simulation of the top-e8
+netlist also showed that ``ahb_hreadyout`` can stay low for up to seven ``hclk`` cycles
+while ``hresetn`` is asserted, when the block powers up with a captured transfer and the
+reset-wait counter at 7 (finding P11 of the design review). The release's RTL and the
+current RTL have this fault. Until it is fixed, hold ``hresetn`` for at least eight
+``hclk`` cycles at power-up, as the reset table asks, and let your fabric accept
+``ahb_hreadyout`` low during that reset.

@@ -416,6 +416,61 @@ Area is the standard-cell area in um2, macros aside.
      - 2 markers
      -
      -
+   * - top-e7
+     - 7647857
+     - top
+     - ECO of top-e6 with the nets around the router's markers routed again (twelve threads); the first route ended on top-e6's 2 markers, the second on 4; stopped in the third, no database
+     - +18.7 before routing (estimated)
+     - 0
+     - +8.0 (FF) before routing
+     -
+     - 4 markers
+     -
+     -
+   * - top-e8
+     - 7647857, variant
+     - top
+     - ECO of top-e7 with routing bands beside the tiles (fourteen threads), finished; 0 router markers; sign-off slack, clocks and electrical: setup 1 endpoint, hold met, clocks pass, 1 slew pin over (323.6 ps); whole sign-off also fails gate simulation (12 of 24)
+     - -5.3 (sign-off)
+     - -5.3
+     - +5.6 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-e9
+     - 7647857, variant
+     - top
+     - second ECO round on top-e8 (own stage, setup margin 10 ps, fourteen threads): 38 cells changed, their 74 nets routed again, 0 markers; finished; sign-off slack, clocks and electrical: setup 1 endpoint, hold met, clocks and electrical pass
+     - -2.1 (sign-off)
+     - -2.1
+     - +7.6 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-e10
+     - 7647857, variant
+     - top
+     - second ECO round on top-e8 with setup repaired to 30 ps (fourteen threads): 43 cells changed, 86 nets routed again, 0 markers; finished; own report only
+     - -3.9 (own report, extracted)
+     - -3.9
+     - +7.6 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-e11
+     - 9a32ef2
+     - top
+     - second ECO round on top-e8 with a clock buffer for 2 egress registers (twelve threads): 39 cells changed, 76 nets routed again, 0 markers; finished; whole sign-off with --record: 29 passed, SIGNOFF FAIL only on the pending rows for slack and record that the run read at its start; flat timing and every project check pass
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 47,311 without buffers and ties
+     - 8,348
    * - tile-r7
      - fc777ae
      - tile

@@ -645,3 +645,246 @@ where the split buffers of the stage-G nets stand, so the ECO stopped with its e
 wrote no database. The next attempt needs the west strip's split buffers kept clear of the
 tile's edge, or fewer of them there.
 
+
+Run top-e7 (failed): the nets at the markers routed again
+---------------------------------------------------------
+
+Run top-e7 is the ECO of commit 7647857 on the routed database of run top-r4, at twelve
+threads with nothing else routing. It is top-e6's ECO with one addition: where the router
+ends with markers, the wires of the nets at each marker and of every cell and tile pin
+within 3 um of it are taken off and the router runs again. Every figure before routing
+equals top-e6's (591 cells added or changed, setup +18.7 ps and hold +8.0 ps at FF on
+extracted and estimated parasitics), and the first route, 48 minutes, ended on the same two
+markers::
+
+    violation type: Metal Spacing
+        srcs: net:net5445 inst:u_tile0
+        bbox = (11.6030, 330.8640) - (11.6640, 330.8880) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_tile0 net:u_sample_fanout.data_q[100]
+        bbox = (11.6510, 326.6910) - (11.6640, 326.7090) on Layer M2
+    6_eco: 2 markers left, wires taken off 119 nets around them
+
+The second route took 24 minutes and ended its 20th pass on four markers, the first one
+again and a third net (``_08299_``, M2, at y = 330.06 um). The run was stopped in its third
+route.
+
+Neither marker net was changed by the ECO. ``net5445`` runs from a routing-stage buffer in
+the west strip at (4.2, 326.3) um to one in the north strip at (92.7, 343.9) um, and
+``u_sample_fanout.data_q[100]`` from the north strip down the west strip to stage G's
+register at (8.5, 284.4) um. The split buffers stand 30 um or more south of the markers,
+so the guess of the top-e6 record does not hold. The only new cells within 10 um of the
+markers are port delay cells, which top-e4 had as well. Each marker is a wire's end in the
+gap between two of tile 0's M4 sample pins (0.336 um apart), on a via in one of the last
+vertical tracks before the tile's edge. The tile's abstract covers M1 to M6 with one
+obstruction, and the technology LEF keeps M4 72 nm from metal wider than 25 nm: the end of
+``net5445`` stands 61 nm from it, those on M2 13 nm. Top-e4 routed the same corner clean,
+so the router meets this corner by chance. The next ECO keeps vias out of those tracks with
+a band of routing obstruction beside each side of each tile (run top-e8).
+
+Run top-e8: bands beside the tiles
+----------------------------------
+
+Run top-e8 is top-e7's ECO with a band of routing obstruction, 0.15 um wide, beside each side
+of each tile on the layers that run along that side (M1, M3 and M5 at the west and east
+sides, M2, M4 and M6 at the north and south sides), for the route only. It ran at fourteen
+threads alone on the machine, on the routed database of run top-r4. Every figure before
+routing equals top-e6's, and the route needed no second attempt::
+
+    6_eco: 48 routing bands of 0.15 um beside the tiles
+    [INFO DRT-0199]   Number of violations = 52.
+    ...
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    6_eco: 0 routing violations left
+    6_eco: done in 2206.8 s
+
+Finished, it was checked with ``signoff run signoff/xeng_top.toml --only
+slack,clocks,electrical --out build/signoff/top_e8`` and ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r5 (ECO top-e4)
+     - top-e8
+   * - Router markers after the ECO
+     - 0
+     - 0, in 8 passes
+   * - Setup worst, SS ``func``
+     - -3.0 ps, 1 endpoint
+     - -5.3 ps, the same endpoint (``u_egress_arb.word_q[0]`` to ``eg_tdata[7]``)
+   * - Hold worst
+     - +5.1 ps at FF
+     - +5.6 ps at FF
+   * - Data slew over 320 ps, SS
+     - 3 pins, worst 362.7 ps
+     - 1 pin, ``_78680_/Y`` at 323.6 ps
+   * - Clocks (slew, port-register skew)
+     - pass
+     - pass
+   * - Flat timing
+     - setup -3.0 ps, skew 77.1 ps at SS
+     - setup -5.3 ps on the same path, skew 77.4 ps at SS and 63.6 ps at FF, insertion 487.5 ps
+
+The split buffers took the west strip's nets under the limit: ``net8389`` now has a buffer
+north of tile 0 and no pin of those nets is among the worst. Setup read +18.7 ps before the
+route and -5.3 ps after it, on a path whose cells the ECO had left as they were: the route
+of every net again gives each net a different wire, and the repair cannot see that. The
+whole sign-off run on this database (``--out build/signoff/top_e8_whole``) also failed
+gate simulation on 12 of 24 runs (see the gate simulation section below). The ECO therefore
+gets a second round on the rerouted database (run top-e9).
+
+Gate simulation: ``ahb_hreadyout`` during reset
+-----------------------------------------------
+
+The whole sign-off run on top-e8's database (``signoff run signoff/xeng_top.toml --record
+--out build/signoff/top_e8_whole``, stopped after 46 minutes to leave memory to the next
+ECO's router, with routing, ir, levels, goals, faults and record not reached) passed DRC,
+LVS, equivalence, power and 21 other checks, and failed gate simulation on every run of the
+final netlist that starts from seed 1::
+
+    FAIL  gatesim      12 of 24 items passed, 230 s
+        fail final/test=idle,seed=2: fails from seed1: BENCH FAIL (1 errors), after:
+        [bench] ERROR cycle 20: ahb_hreadyout low during hresetn
+
+The runs of the synthesized netlist, and those of the final netlist that start from all
+ones, pass. The interface says that ``ahb_hreadyout`` is high during reset, and the bench
+allows four ``hclk`` cycles from the start. ``ahb_regs`` holds the data phase while
+``reset_wait`` is high, and neither the address-phase flops nor the wait counter has a
+reset. A start with a captured transfer (``address_valid_q`` high), the counter at 7 and the
+synchronized reset low holds ``ahb_hreadyout`` low until the counter has run round to 6.
+A directed Icarus probe of ``ahb_regs`` alone from that state, with ``rst_n`` low and
+``ahb_hready`` tied to ``ahb_hreadyout``, printed::
+
+    hclk 6 in reset: hreadyout 0 count 5
+    hclk 7 in reset: hreadyout 1 count 6
+    hreadyout low for 6 hclk cycles of reset
+
+So the RTL misses the interface's rule from such a start, and the final netlist's start from
+seed 1 happens to hold it. The netlists of the release (run top-r5) and of run top-e9 start
+elsewhere and pass all 24 runs, with the same fault in them. The fix (the wait only once ``hresetn`` has risen) changes the RTL, so it needs a new
+synthesis and layout of the top. It is finding P11 of the design review and an open item.
+
+Runs top-e9 and top-e10: the ECO's second round
+-----------------------------------------------
+
+The second round is a stage of its own (``6_eco_final``) on top-e8's ECO database. It
+extracts the rerouted database, repairs slew, setup and hold on those parasitics, legalizes
+the changed cells and routes only their nets, with the tiles' bands in place. Run top-e9
+repaired setup to a 10 ps margin, at fourteen threads in 30 minutes::
+
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    6_eco_final: 38 cells added or changed
+    6_eco_final: wires taken off 74 nets
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Finished and checked (``--only slack,clocks,electrical --out build/signoff/top_e9``), the
+slew pin was gone and clocks and hold passed, but setup read -2.1 ps at SS on
+``eg_tdata[61]``, from the same launching register, where the repair had read +19.6 ps or
+better. The nets that the round changes carry the placement estimate until they are routed,
+and on this path it read at least 21.7 ps better than the routes. Run top-e10 repaired setup
+to 30 ps in the second round instead.
+
+Run top-e10 repaired setup to 30 ps in the second round, on the same top-e8 database. Ten
+endpoints lay under that margin, and the repair ended short of it::
+
+    [INFO RSZ-0094] Found 10 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    slow setup worst     6.6 ps, total       0.0 ps
+    6_eco_final: 43 cells added or changed
+
+After routing (0 markers) and finishing, the project's own report read -3.9 ps at SS on the
+same ``eg_tdata[61]`` path, whose cells the round had left as they were, so no sign-off run
+was made on it. The changes that the larger margin brought moved the shared nets of the
+egress fan-out further than the estimate showed. Top-e9 is the better database, and the
+second round in the repository is top-e9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-e8
+     - top-e9
+     - top-e10
+   * - Setup margin of the second round
+     - no second round
+     - 10 ps
+     - 30 ps
+   * - Cells changed, nets routed again
+     -
+     - 38, 74
+     - 43, 86
+   * - Setup after the repair (estimated)
+     - +18.7 ps before the first route
+     - +19.6 ps
+     - +6.6 ps
+   * - Setup worst, SS ``func``, extracted
+     - -5.3 ps (``eg_tdata[7]``)
+     - -2.1 ps (``eg_tdata[61]``)
+     - -3.9 ps (``eg_tdata[61]``)
+   * - Hold worst, FF
+     - +5.6 ps
+     - +7.6 ps
+     - +7.6 ps
+   * - Data slew over 320 ps
+     - 1 pin
+     - none
+     - not checked by sign-off
+
+The remaining path runs from ``u_egress_arb.word_q[0]`` through the egress fan-out of 64
+data bits (a ``BUFx24`` with 23 loads and 45 fF, then ``BUFx2`` branches of 16 loads) to
+the port's registers, which are clocked 77 ps before the launching register because the
+port's registers are balanced to the port's mean arrival. The repair works on it by a few
+picoseconds each round, against an estimate that is 20 ps off on the nets it changes. The
+next attempt is at the path's structure in the RTL, for example copies of ``word_q`` in the
+egress arbiter for groups of data bits, which needs a new synthesis and layout of the top.
+
+Run top-e11: a clock buffer for the late captures
+-------------------------------------------------
+
+The egress port's registers are clocked at about 381 ps at SS, 32 ps before the 413 ps mean
+of the core's port registers, while ``u_egress_arb.word_q[0]`` is clocked at 458 ps. A
+session on top-e9's final database read, for ``eg_tdata[61]``, -2.1 ps of setup on its data
+input, +39.4 ps of hold there, and +245.2 ps of setup on the paths that it launches (232.8
+ps at worst over the 67 egress registers). The second round now gives each register that
+captures below the setup margin, with at least 33 ps of hold on its data input and 60 ps of
+setup on its launches, a ``BUFx2`` of its own ahead of its clock pin, before the repair.
+Run top-e11 is that round on top-e8's ECO database (commit 9a32ef2, twelve threads, beside
+the sign-off run of top-e9)::
+
+    6_eco_final: clock of eg_tdata[7]$_DFFE_PP_ delayed behind eco_skew_buffer_018391
+    6_eco_final: clock of eg_tdata[61]$_DFFE_PP_ delayed behind eco_skew_buffer_118392
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    6_eco_final: 39 cells added or changed
+    6_eco_final: wires taken off 76 nets
+    6_eco_final: 0 routing violations left
+
+The buffers moved the two registers' clocks by 14.8 and 21.6 ps in the placement estimate,
+and the round needed no setup repair, so the egress fan-out's nets kept their extracted
+wires. Extracted after routing, setup read +11.2 ps at SS (``eg_tdata[7]``) where the repair
+had read +10.4 ps, and hold +7.6 ps at FF.
+
+The whole sign-off run (``signoff run signoff/xeng_top.toml --out build/signoff/top_e11_whole
+--record``, four threads, 53 minutes) passed every check that applies, and recorded the
+top's figures in ``runs/signoff.csv``::
+
+    PASS  electrical   13 of 13 items passed, 2081 s
+    FAIL  slack        45 of 46 items passed, 2082 s
+            fail pending/*: nothing fails under the pending row xeng_top:slack: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row xeng_top:record: remove the row
+    figures: ... setup_slack_ns=0.011221 hold_slack_ns=0.007601 ...
+    SIGNOFF FAIL xeng_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, faults
+
+The two failures are the rows of ``signoff/pending`` that the run read when it started, under
+which nothing failed; they were removed during the run. Static drop 2.17% on VSS and 1.81%
+on VDD, clock slew 43.9 ps at TT, port-register skew 26.2 ps at SS, data slew 319.1 ps at
+worst, power 304.1 mW at TT, 0 routing violations, and DRC, LVS and gate simulation (24 of
+24) pass. ``make flat-timing`` on tiles of run tile-r6 passed at both corners in both modes
+(setup +11.2 ps, hold +5.6 ps at FF, clock skew 77.2 ps at SS), as did ``scan-shift``,
+``idle-power`` (9.05%), ``check-vt`` (0.41% SLVT), ``check-withdrawn``, ``reset-x``,
+``latency`` and ``check-floorplan``. A whole run with the corrected pending list, and
+``make signoff`` from a fresh clone, have not been made.

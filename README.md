@@ -11,16 +11,20 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: not signed off.** Release 1.0 (commit fc777ae) was built from a fresh clone with
-an empty build folder. Its tile `xeng_tile` gives SIGNOFF PASS, with `--release` too. Its
-top `xeng_top` passes 28 of the sign-off command's checks, among them clocks, hold,
-removal, the static drop, DRC, LVS, gate simulation, equivalence and power, but is open on
-three: setup is 3.0 ps short at SS on one path into the egress port's registers, three
-pins on nets beside tile 0 are over the 320 ps slew limit (worst 362.7 ps), and its figures
-are not recorded while those two are open. Flat timing over the hierarchy fails on the same
-setup path and passes everything else (clock skew 77.1 ps, limit 100 ps). So the block is
-not signed off, and `make signoff` fails (on flat timing; the top's run ends SIGNOFF OPEN). Every open item is in `signoff/pending`
-with its figure and cause, and in the table below.
+**Status: not signed off.** In the working build, every check of both levels now passes,
+but no run has yet given the top its SIGNOFF PASS. The tile `xeng_tile` gives SIGNOFF PASS
+(runs tile-r6 and tile-r7). The top `xeng_top` of run top-e11 (commit 9a32ef2, the timing
+ECO with routing bands beside the tiles and a second round) passed all 29 of the sign-off
+command's checks that apply, with setup +11.2 ps at SS and hold +7.6 ps at FF, and flat
+timing over the hierarchy and every project check pass on it. That run still ended SIGNOFF
+FAIL, because `signoff/pending` held the rows for setup and for the recorded figures when
+it started, and the command fails a row under which nothing fails. The rows are now
+removed and the top's figures recorded in `runs/signoff.csv`; the whole run that would give
+SIGNOFF PASS has not been made yet, and neither has a `make signoff` of this flow from a
+fresh clone. The RTL also holds a fault found in gate simulation: `ahb_hreadyout` can stay
+low for up to seven `hclk` cycles in reset after some power-up states (design review P11),
+which needs an RTL change and a new layout of the top. Every open item is in
+`signoff/pending` or the design review, and in the table below.
 
 ## Release 1.0
 
@@ -44,31 +48,31 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r7 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | -3.0 ps at SS in `func`, 1 endpoint (`u_egress_arb.word_q[0]` to `eg_tdata[7]`); every other mode and corner met | top-r5 `signoff` slack | not met |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +11.2 ps at SS in `func` (`eg_tdata[7]`); every mode and corner met | top-e11 `signoff` slack, at 9a32ef2 | met |
 | Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r7 `signoff` slack | met |
-| Hold at SS and FF, top | >= 0 | +5.1 ps at FF; removal +32.4 ps at FF in `shift` | top-r5 `signoff` slack | met |
+| Hold at SS and FF, top | >= 0 | +7.6 ps at FF; removal met in `shift` | top-e11 `signoff` slack | met |
 | Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r7 and top-r5 | met |
-| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,178 cells) | `make check-vt` on tile-r7 and top-r5 | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.4 ps; skew 77.1 ps at SS (62.9 ps at FF), memory clock pins included | `make flat-timing` on tile-r7 and top-r5 | met |
-| Flat timing over the hierarchy | every slack >= 0 | setup -3.0 ps at SS in `func` (the top's path above); hold +5.1 ps at FF; every `shift` path met | `make flat-timing` on tile-r7 and top-r5 | not met |
-| Idle standard-cell power | at most 15% of full load | 9.06% (5.890 of 65.033 mW) | `make idle-power` on tile-r7 and top-r5, extracted | met |
+| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,233 cells) | `make check-vt` on tile-r6 and top-e11 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included | `make flat-timing` on tile-r6 and top-e11 | met |
+| Flat timing over the hierarchy | every slack >= 0 | setup +11.2 ps at SS in `func`; hold +5.6 ps at FF; every `shift` path met | `make flat-timing` on tile-r6 and top-e11 | met |
+| Idle standard-cell power | at most 15% of full load | 9.05% (5.885 of 65.036 mW) | `make idle-power` on tile-r6 and top-e11, extracted | met |
 | Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` at fc777ae | met |
 | Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` at fc777ae | met |
 | Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r7 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-r5 `signoff` ir | met |
-| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-r5 | met |
+| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-e11 `signoff` ir | met |
+| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-e11 | met |
 | Throughput | 64 complex MACs a cycle | 64.000 | `signoff` bench `test=workload` at fc777ae | met |
 | Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r7 `signoff` size | met |
-| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 62,646 placed and routed | top-r5 `signoff` size | met |
+| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 47,311 placed and routed, buffers and ties aside | top-e11 `signoff` size | met |
 | No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at fc777ae | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r7 and top-r5 | met |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r6 and top-e11 | met |
 | Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r7 and top-r5 | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r7 and top-r5 | met |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level | tile-r7 and top-r5 `signoff` gatesim | met |
-| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off DRC and LVS pass | top-r5 `signoff` | met |
-| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 3 pins at SS, worst 362.7 ps, on nets beside tile 0 in the west strip; clocks 41.2 ps at TT | top-r5 `signoff` electrical and clocks | data not met, clocks met |
-| Port-register skew, top | 50 ps | 26.3 ps at SS, 29.9 ps at FF | top-r5 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: SIGNOFF OPEN, 28 checks passed, open on slack, electrical and record (see `signoff/pending`) | tile-r7; top-r5 (release 1.0) | tile met, top not met |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level; the top-e8 netlist failed 12 from seed 1 on `ahb_hreadyout` in reset, an RTL fault (design review P11) that the other netlists' starts do not reach | tile-r7 and top-e11 `signoff` gatesim | met, with the RTL fault open |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-e11 `signoff` | met |
+| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-e11 `signoff` electrical and clocks | met |
+| Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-e11 `signoff` clocks | met |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: 29 checks passed and SIGNOFF FAIL, on the two pending rows that the run read at its start and that nothing failed under; no fresh-clone run of this flow | tile-r7; top-e11 | tile met, top not met |
 
 ## RTL freeze
 
@@ -108,8 +112,9 @@ make. Choose the level with `LEVEL`:
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
-(repair on extracted parasitics in `func`, with the reset synchronizers' removal of `shift`,
-then every net routed again), and finishing starts from its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
+in two rounds: repair on extracted parasitics in `func`, with the reset synchronizers' removal
+of `shift`, then every net routed again; and a second repair on the rerouted database's
+extracted parasitics, with only its own changes routed again. Finishing starts from its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
 LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
 `build/handoff/`, with a manifest of sizes and checksums that it checks, and runs the
