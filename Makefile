@@ -399,12 +399,15 @@ handoff-selftest:
 
 # Full sign-off: both levels from the checkout to GDS, the sign-off command at each level, and the
 # project's own checks of what it does not measure. Every step runs; the target fails if any did.
+# A level passes only on the verdict SIGNOFF PASS: signoff exits 0 on OPEN and PARTIAL as well.
 .PHONY: signoff
 signoff:
 	failed=; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
-	signoff run signoff/xeng_tile.toml --out build/signoff/xeng_tile || failed="$$failed xeng_tile"; \
-	signoff run signoff/xeng_top.toml --out build/signoff/xeng_top || failed="$$failed xeng_top"; \
+	for level in xeng_tile xeng_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level; \
+	  flow/scripts/signoff_verdict.sh build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
 	$(MAKE) flat-timing LEVEL=xeng_top || failed="$$failed flat-timing"; \
 	$(MAKE) check-floorplan LEVEL=xeng_top || failed="$$failed check-floorplan"; \
 	for check in check-withdrawn check-vt scan-shift idle-power reset-x latency; do \

@@ -132,8 +132,9 @@ latency test, the four-state reset simulation, the sign-off command's lock, desi
 coverage and mutant checks at both levels, the tile's flow through placement with its constraint,
 layout, chain and floorplan checks and their fault cases, and `signoff run --early` at both
 levels. `make signoff` rebuilds both levels from the checkout to GDS, runs the sign-off command at
-each level and the project's own checks, and fails if any of them fails. It takes hours and
-runs outside CI. Its parts can be run one by one:
+each level and the project's own checks, and fails if any of them fails; a level counts only
+with the verdict SIGNOFF PASS in its report (`flow/scripts/signoff_verdict.sh`), since the
+sign-off command also exits 0 on OPEN and PARTIAL. It takes hours and runs outside CI. Its parts can be run one by one:
 
     make finish views LEVEL=xeng_tile                   # tile to GDS and its views
     signoff run signoff/xeng_tile.toml --out build/signoff/xeng_tile
