@@ -463,7 +463,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-e11
      - 9a32ef2
      - top
-     - second ECO round on top-e8 with a clock buffer for 2 egress registers (twelve threads): 39 cells changed, 76 nets routed again, 0 markers; finished; whole sign-off with --record: 29 passed, SIGNOFF FAIL only on the pending rows for slack and record that the run read at its start; flat timing and every project check pass
+     - second ECO round on top-e8 with a clock buffer for 2 egress registers (twelve threads): 39 cells changed, 76 nets routed again, 0 markers; finished; whole sign-off with --record: 29 passed, SIGNOFF FAIL only on the pending rows for slack and record that the run read at its start; flat timing and every project check pass; whole sign-off again at ee37f5c with those rows removed: SIGNOFF PASS, 31 passed
      - +11.2 (sign-off)
      - 0
      - +7.6 (FF)

@@ -886,5 +886,19 @@ worst, power 304.1 mW at TT, 0 routing violations, and DRC, LVS and gate simulat
 24) pass. ``make flat-timing`` on tiles of run tile-r6 passed at both corners in both modes
 (setup +11.2 ps, hold +5.6 ps at FF, clock skew 77.2 ps at SS), as did ``scan-shift``,
 ``idle-power`` (9.05%), ``check-vt`` (0.41% SLVT), ``check-withdrawn``, ``reset-x``,
-``latency`` and ``check-floorplan``. A whole run with the corrected pending list, and
-``make signoff`` from a fresh clone, have not been made.
+``latency`` and ``check-floorplan``.
+
+The whole run was then made again on the same database at commit ee37f5c, with the two rows
+removed (``signoff run signoff/xeng_top.toml --out build/signoff/top_e11_pass``, 21:14 to
+22:05 on 2026-12-26, beside a fresh-clone ``make signoff`` at eight threads)::
+
+    PASS  slack        45 of 45 items passed, 1774 s
+    PASS  lvs          7 of 7 items passed, 2379 s
+    PASS  routing      6 of 6 items passed, 3104 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... setup_slack_ns=0.011221 hold_slack_ns=0.007601 ...
+    SIGNOFF PASS xeng_top: 31 passed; not applicable: frozen, antenna, faults
+
+Every figure is as in the first run. This database was built in the working build folder,
+partly from earlier commits whose stages kept their inputs, so it is not yet the
+fresh-clone result.

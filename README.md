@@ -11,20 +11,16 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: not signed off.** In the working build, every check of both levels now passes,
-but no run has yet given the top its SIGNOFF PASS. The tile `xeng_tile` gives SIGNOFF PASS
-(runs tile-r6 and tile-r7). The top `xeng_top` of run top-e11 (commit 9a32ef2, the timing
-ECO with routing bands beside the tiles and a second round) passed all 29 of the sign-off
-command's checks that apply, with setup +11.2 ps at SS and hold +7.6 ps at FF, and flat
-timing over the hierarchy and every project check pass on it. That run still ended SIGNOFF
-FAIL, because `signoff/pending` held the rows for setup and for the recorded figures when
-it started, and the command fails a row under which nothing fails. The rows are now
-removed and the top's figures recorded in `runs/signoff.csv`; the whole run that would give
-SIGNOFF PASS has not been made yet, and neither has a `make signoff` of this flow from a
-fresh clone. The RTL also holds a fault found in gate simulation: `ahb_hreadyout` can stay
-low for up to seven `hclk` cycles in reset after some power-up states (design review P11),
-which needs an RTL change and a new layout of the top. Every open item is in
-`signoff/pending` or the design review, and in the table below.
+**Status: not signed off.** Both levels give SIGNOFF PASS in the working build: the tile
+`xeng_tile` in runs tile-r6 and tile-r7, and the top `xeng_top` in run top-e11 (the timing
+ECO with routing bands beside the tiles and a second round, commit 9a32ef2; whole sign-off
+run at ee37f5c, 31 checks passed). Flat timing over the hierarchy and every project check
+pass on the same databases. The block counts as signed off only once a `make signoff` from
+a fresh clone gives that result, and that has not yet been made on this flow. The RTL also
+holds a fault found in gate simulation: `ahb_hreadyout` can stay low for up to seven `hclk`
+cycles in reset after some power-up states (design review P11), which needs an RTL change
+and a new layout of the top. Every open item is in `signoff/pending` or the design review,
+and in the table below.
 
 ## Release 1.0
 
@@ -72,7 +68,7 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 | Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-e11 `signoff` | met |
 | Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-e11 `signoff` electrical and clocks | met |
 | Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-e11 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: 29 checks passed and SIGNOFF FAIL, on the two pending rows that the run read at its start and that nothing failed under; no fresh-clone run of this flow | tile-r7; top-e11 | tile met, top not met |
+| Sign-off | SIGNOFF PASS at every level, from a fresh clone | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: SIGNOFF PASS (31 checks passed) in the working build; no fresh-clone run of this flow | tile-r7; top-e11 at ee37f5c | tile met, top met in the working build only |
 
 ## RTL freeze
 
@@ -114,7 +110,8 @@ Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, 
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
 in two rounds: repair on extracted parasitics in `func`, with the reset synchronizers' removal
 of `shift`, then every net routed again; and a second repair on the rerouted database's
-extracted parasitics, with only its own changes routed again. Finishing starts from its result. Every stage writes its database to `build/LEVEL/` and is redone only when the
+extracted parasitics, with only its own changes routed again. Finishing starts from its result.
+Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
 LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
 `build/handoff/`, with a manifest of sizes and checksums that it checks, and runs the
