@@ -248,7 +248,13 @@ top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11.
        The final netlist of run top-e8 started from such a state in gate simulation.
      - medium
      - Not fixed yet. The wait must apply only once ``hresetn`` has risen, so that the count
-       and the captured transfer are cleared while the port is in reset.
+       and the captured transfer are cleared while the port is in reset. The fix is to force
+       ``ahb_hreadyout`` high while the ``hresetn`` port itself is low: the synchronized reset
+       cannot serve, since it releases two edges after ``hresetn``, too late to hold a transfer
+       in the first cycle after reset. An Icarus probe of ``ahb_regs`` with that change, from
+       the same start state, keeps ``ahb_hreadyout`` high through reset (0 cycles low, against
+       6 without it). The change adds a path from ``hresetn`` to ``ahb_hreadyout`` and needs a
+       new synthesis and layout of the top, and is not in this RTL.
      - ``signoff`` gatesim on the top-e8 netlist (12 of 24 runs fail, those that start from
        seed 1); the top-e9 netlist, whose start from seed 1 differs, passes 24 of 24; an
        Icarus probe of ``ahb_regs`` from that state (run record of top-e8)
