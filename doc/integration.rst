@@ -7,11 +7,13 @@ west edge, visibilities leave on the east edge, and the AHB-Lite port, clocks, r
 test pins are on the south edge. What the ports and registers do is given in *Interface*,
 and the plan of the block in the *Canastero-XENG specification*.
 
-Each figure on this page names the run that measured it. Runs tile-r7 and top-r5 are the
-two levels as built for release 1.0 (commit fc777ae) from a fresh clone; the tile gives
-SIGNOFF PASS there, and the top does not (see Open items), so the top's figures will change
-when it is closed. Runs tile-r5 and tile-r6 built the same tile before. Times are at SS
-(0.63 V, 100 C) unless a row says otherwise.
+Each figure on this page names the run that measured it. Runs tile-r8 and top-r6 are the
+two levels as built for release 1.1 (commit ee37f5c) from a fresh clone, and both give
+SIGNOFF PASS. Run top-r6 is the same database, byte for byte, as run top-e11 of the working
+build, and runs tile-r5 to tile-r7 built the same tile before, so figures that name those
+runs hold for release 1.1 too. Runs top-r2 to top-r5 are earlier layouts of the top, whose
+figures are given only where they were not measured again. Times are at SS (0.63 V, 100 C)
+unless a row says otherwise.
 
 .. figure:: ../runs/pictures/xeng_top_units.png
    :width: 100%
@@ -67,9 +69,9 @@ A driving cell on the clock port would add about 25 ps to every arc, which your 
 would then count again, so the views are written without one. Drive the block's ports from
 your own cells.
 
-The hand-off folder of release 1.0 was built by ``make handoff`` from commit fc777ae in
-runs tile-r7 and top-r5: 22 views, 1,230,878,941 bytes, every size and checksum as its
-manifest lists, and the withdrawn-macro check passed on the folder (33 files).
+The hand-off folder of release 1.1 was built by ``make handoff`` from commit ee37f5c in
+runs tile-r8 and top-r6: 22 views, 1,231,108,167 bytes, every size and checksum as its
+manifest lists, and the withdrawn-macro check passed on the folder.
 
 Clock latency
 -------------
@@ -88,10 +90,10 @@ the edge at the block's clock pin.
    ================================================  ========  ========  ========  ==========================
    Figure                                            SS        TT        FF        Run
    ================================================  ========  ========  ========  ==========================
-   ``clk``, mean arrival at the top's registers      412.8 ps  321.8 ps  269.8 ps  top-r5, ``signoff`` clocks
-   ``hclk``, mean arrival at the top's registers     102.0 ps  81.0 ps   69.3 ps   top-r5, ``signoff`` clocks
-   ``clk``, latest sink (limit 595 ps)               487.4 ps  not run   335.9 ps  top-r5 and tile-r7, flat
-   ``clk``, spread of the sinks (limit 100 ps)       77.1 ps   not run   62.9 ps   top-r5 and tile-r7, flat
+   ``clk``, mean arrival at the top's registers      413.0 ps  322.0 ps  269.9 ps  top-r6, ``signoff`` clocks
+   ``hclk``, mean arrival at the top's registers     102.0 ps  81.0 ps   69.3 ps   top-r6, ``signoff`` clocks
+   ``clk``, latest sink (limit 595 ps)               487.3 ps  not run   336.4 ps  top-r6 and tile-r8, flat
+   ``clk``, spread of the sinks (limit 100 ps)       77.2 ps   not run   63.7 ps   top-r6 and tile-r8, flat
    ================================================  ========  ========  ========  ==========================
 
 The ``clk`` sinks include the 40 SRAM clock pins. ``clk`` and ``hclk`` are asynchronous.
@@ -185,15 +187,15 @@ held open and the reset synchronizers bypassed. Hold both pins at 0 in ``func``.
 ==========  ===================================  ========  ======  =======
 Chains      Flops                                Clock     Length  Run
 ==========  ===================================  ========  ======  =======
-0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r7
-16 to 19    the top's core flops                 ``clk``   2,038   top-r5
-20          the top's fabric flops               ``hclk``  119     top-r5
+0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r8
+16 to 19    the top's core flops                 ``clk``   2,038   top-r6
+20          the top's fabric flops               ``hclk``  119     top-r6
 ==========  ===================================  ========  ======  =======
 
 Every scan flop passes on its inverted output, so a chain of odd length (chain 20) delivers
 its input inverted. Synchronizer flops are in no chain. The chains are stitched by
 location in the layout, so their lengths can change at each placement of the top.
-``make scan-shift`` shifted every chain of the routed netlists of runs tile-r7 and top-r5
+``make scan-shift`` shifted every chain of the routed netlists of runs tile-r8 and top-r6
 and found all 21 correct. No capture cycle and no test patterns have been run.
 
 Power
@@ -205,7 +207,7 @@ analysed with bumps at a 50 um pitch on each rail, with the VSS bumps offset by 
 pitch in both directions. Each bump is modelled as source points where its net's M8 and M9
 straps cross under its 16 um pad. ``flow/xeng_top/bumps.tcl`` finds the points on the
 top's grid and writes them to ``signoff/xeng_top.bumps.toml``, which gives 63 VDD bumps
-with 180 points and 48 VSS bumps with 192 points (runs top-r2 to top-r5).
+with 180 points and 48 VSS bumps with 192 points (runs top-r2 to top-r6).
 
 The static drop limit of 3% per rail (18.9 mV) is shared as 0.5% inside a tile, measured
 from the tile's M6 supply pins, and 2.5% at the top. The analysis holds every bump point
@@ -216,16 +218,16 @@ block.
 Level                Limit  VDD               VSS
 ===================  =====  ================  ===============================
 Tile (run tile-r5)   0.5%   0.41% (2.86 mV)   0.34% (2.40 mV)
-Top (run top-r5)     2.5%   1.81% (12.7 mV)   2.17% (15.2 mV)
+Top (run top-r6)     2.5%   1.81% (12.7 mV)   2.17% (15.2 mV)
 ===================  =====  ================  ===============================
 
 =============================================  ==========================  ==========================================
 Power                                          Value                       Run
 =============================================  ==========================  ==========================================
-Standard cells at full load, SS                65.03 mW                    ``make idle-power`` on tile-r7 and top-r5
-Standard cells idle, SS                        5.89 mW (9.06%, limit 15%)  ``make idle-power`` on tile-r7 and top-r5
-SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r7 and top-r5
-Whole block on the bench's workload run, TT    304.1 mW                    top-r5, ``signoff`` power
+Standard cells at full load, SS                65.04 mW                    ``make idle-power`` on tile-r8 and top-r6
+Standard cells idle, SS                        5.89 mW (9.05%, limit 15%)  ``make idle-power`` on tile-r8 and top-r6
+SRAMs at full load and idle                    113.0 mW and 5.2 mW         ``make idle-power`` on tile-r8 and top-r6
+Whole block on the bench's workload run, TT    304.1 mW                    top-r6, ``signoff`` power
 =============================================  ==========================  ==========================================
 
 Idle means ``ENABLE`` low with both clocks running and samples arriving. The sign-off
@@ -291,15 +293,15 @@ every register and SRAM clock pin and the worst setup and hold, and it fails whe
 other files, such as those of the hand-off folder, set ``FLAT_TOP_NETLIST``,
 ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and ``FLAT_TILE_SPEF``.
 
-.. table:: Flat timing (runs tile-r7 and top-r5)
+.. table:: Flat timing (runs tile-r8 and top-r6)
 
    ==================  ===========  ==========
    Corner and mode     Setup worst  Hold worst
    ==================  ===========  ==========
-   SS ``func``         -3.0 ps      +20.1 ps
-   SS ``shift``        +746.2 ps    +20.1 ps
-   FF ``func``         +179.0 ps    +5.1 ps
-   FF ``shift``        +865.9 ps    +5.1 ps
+   SS ``func``         +11.2 ps     +19.8 ps
+   SS ``shift``        +743.8 ps    +19.8 ps
+   FF ``func``         +177.5 ps    +5.6 ps
+   FF ``shift``        +864.8 ps    +5.6 ps
    ==================  ===========  ==========
 
 Estimates and partial checks
@@ -317,7 +319,7 @@ figure of run tile-r5 and traces LVS to the tile's pins without looking inside. 
 ``make flat-timing`` times through the tiles' own netlists. The tile passed its own LVS in
 run tile-r5.
 
-Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r5
+Some checks are partial. Sign-off DRC ran on 310 of the top's 1,548 windows in run top-r6
 and on 36 of the tile's 162 in run tile-r5, and it does not judge the rules that the kit's
 own blocks break too (18 rules at the top, 10 at the tile). The kit has no LVS deck, so LVS
 traces metal and vias to the cells' pins and extracts no devices. The kit has no antenna
@@ -327,39 +329,15 @@ rules, so antenna was not checked. Equivalence was checked with ``scan_en`` and
 Open items
 ----------
 
-The top is not signed off in release 1.0. Its open items, from ``signoff/pending``, stand as
-follows in run top-r5:
+Both levels give SIGNOFF PASS in release 1.1, and flat timing and every project check pass.
+One fault of the RTL is known and not fixed in this release. Gate simulation of an earlier
+netlist of the top (run top-e8) showed that ``ahb_hreadyout`` can stay low for up to seven
+``hclk`` cycles while ``hresetn`` is asserted, when the block powers up with a captured
+transfer and the reset-wait counter at 7 (finding P11 of the design review). The netlist of
+release 1.1 passes its gate simulation from every start that the sign-off command draws,
+but the RTL holds the fault. Until it is fixed, hold ``hresetn`` for at least eight ``hclk``
+cycles at power-up, as the reset table asks, and let your fabric accept ``ahb_hreadyout``
+low during that reset.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Item
-     - State in run top-r5
-   * - Setup
-     - -3.0 ps at SS in ``func`` on one endpoint, from ``u_egress_arb.word_q[0]`` into the
-       egress port's register ``eg_tdata[7]``, which is clocked 81 ps before the launching
-       register; every other mode and corner meets setup
-   * - Slew
-     - 3 pins over the 320 ps limit at SS, worst 362.7 ps, on nets beside tile 0 in the west
-       strip that the timing ECO made or changed
-   * - Flat timing
-     - Fails on the same setup path (-3.0 ps); hold, every ``shift`` path and the clock skew
-       over the hierarchy (77.1 ps) pass
-   * - Recorded figures
-     - The top's figures are recorded once its sign-off run is clean.
-
-Hold, removal, the clock slew, the port-register skew, the static drop, DRC, LVS, power,
-equivalence and gate simulation pass in run top-r5. Figures elsewhere on this page that
-name run tile-r5 or top-r2 were not measured again.
-
-Two findings came after the release. Two ECO changes, bands of routing obstruction beside
-the tiles and a second ECO round with clock buffers for two egress registers, closed the
-slew pins, setup and flat timing (runs top-e8 to top-e11, built in the working build folder
-and not yet from a fresh clone; see ``runs/index.rst``). Gate simulation of the top-e8
-netlist also showed that ``ahb_hreadyout`` can stay low for up to seven ``hclk`` cycles
-while ``hresetn`` is asserted, when the block powers up with a captured transfer and the
-reset-wait counter at 7 (finding P11 of the design review). The release's RTL and the
-current RTL have this fault. Until it is fixed, hold ``hresetn`` for at least eight
-``hclk`` cycles at power-up, as the reset table asks, and let your fabric accept
-``ahb_hreadyout`` low during that reset.
+The setup margin of the egress port's registers is small: +11.2 ps at SS, reached by
+clocking two of them later with buffers of their own in the second ECO round (run top-e11).

@@ -493,6 +493,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 62,646 without fill
      - 8,343
+   * - tile-r8
+     - ee37f5c
+     - tile
+     - release 1.1 from a fresh clone, eight threads; views identical to tile-r6's and tile-r7's; whole sign-off: SIGNOFF PASS, with --release too
+     - +22.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 23,133 without fill
+     - 2,910
+   * - top-r6
+     - ee37f5c
+     - top
+     - release 1.1 from a fresh clone, eight threads (make signoff, 5 h 5 min); routed, both ECO and final databases identical to top-e11's; whole sign-off: SIGNOFF PASS, 31 passed, with --release too; flat timing and every project check pass
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,701 without fill
+     - 8,348
 
 Records
 -------
@@ -509,6 +531,7 @@ Records
    top_sample_fanout
    top_ir
    release_1_0
+   release_1_1
 
 RTL freeze
 ----------

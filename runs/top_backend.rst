@@ -900,5 +900,6 @@ removed (``signoff run signoff/xeng_top.toml --out build/signoff/top_e11_pass``,
     SIGNOFF PASS xeng_top: 31 passed; not applicable: frozen, antenna, faults
 
 Every figure is as in the first run. This database was built in the working build folder,
-partly from earlier commits whose stages kept their inputs, so it is not yet the
-fresh-clone result.
+partly from earlier commits whose stages kept their inputs. Run top-r6, the fresh-clone
+build of release 1.1 (``runs/release_1_1.rst``), made every one of its databases again,
+byte for byte.

@@ -11,31 +11,31 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: not signed off.** Both levels give SIGNOFF PASS in the working build: the tile
-`xeng_tile` in runs tile-r6 and tile-r7, and the top `xeng_top` in run top-e11 (the timing
-ECO with routing bands beside the tiles and a second round, commit 9a32ef2; whole sign-off
-run at ee37f5c, 31 checks passed). Flat timing over the hierarchy and every project check
-pass on the same databases. The block counts as signed off only once a `make signoff` from
-a fresh clone gives that result, and that has not yet been made on this flow. The RTL also
-holds a fault found in gate simulation: `ahb_hreadyout` can stay low for up to seven `hclk`
-cycles in reset after some power-up states (design review P11), which needs an RTL change
-and a new layout of the top. Every open item is in `signoff/pending` or the design review,
-and in the table below.
+**Status: signed off.** Release 1.1 (commit ee37f5c) was built once by `make signoff`
+from a fresh clone, with an empty build folder and `HOME` and eight threads, and gave
+SIGNOFF PASS at both levels, with `--release` too; flat timing over the hierarchy and every
+project check passed (`signoff: every level and check passed`). `signoff/pending` is empty.
+One RTL fault is known and not fixed in this release: `ahb_hreadyout` can stay low for up to
+seven `hclk` cycles in reset after some power-up states (design review P11). Its fix needs a
+new synthesis and layout of the top, and the integration notes give the workaround.
 
-## Release 1.0
+## Release 1.1
 
 | | |
 |---|---|
-| Commit | fc777ae |
-| Built | 2026-12-26, fresh clone, empty build folder and `HOME`, `NUM_THREADS=8`, runs tile-r7 and top-r5 |
-| `make signoff` | fails on flat timing only (`signoff: FAIL: flat-timing`); tile SIGNOFF PASS, top SIGNOFF OPEN on its pending items, every project check but flat timing passes |
-| `make handoff` | passes: 22 views with a checked manifest, withdrawn-macro check passed on the folder |
-| `signoff run signoff/xeng_tile.toml --release` | SIGNOFF PASS xeng_tile |
-| `signoff run signoff/xeng_top.toml --release` | SIGNOFF FAIL xeng_top (not signed off): 28 passed; failed: slack, electrical, record |
-| Open | top setup -3.0 ps at SS `func` (1 endpoint, `u_egress_arb.word_q[0]` to `eg_tdata[7]`); top slew, 3 pins over 320 ps (worst 362.7 ps, west strip beside tile 0); top figures not recorded; flat timing fails on the same setup path |
+| Commit | ee37f5c |
+| Built | 2026-12-26 21:13 to 2026-12-27 02:18, fresh clone, empty build folder and `HOME`, `NUM_THREADS=8`, runs tile-r8 and top-r6 |
+| `make signoff` | passes: `signoff: every level and check passed` (hand-off views, both levels' sign-off runs, flat timing, check-floorplan, check-withdrawn, check-vt, scan-shift, idle-power, reset-x, latency) |
+| `make handoff` | passes, within `make signoff`: 22 views with a checked manifest, withdrawn-macro check passed on the folder |
+| `signoff run signoff/xeng_tile.toml --release` | SIGNOFF PASS xeng_tile: 29 passed |
+| `signoff run signoff/xeng_top.toml --release` | SIGNOFF PASS xeng_top: 31 passed |
+| Open | RTL fault P11 (`ahb_hreadyout` in reset after some power-up states), not in the sign-off command's checks |
 
-The release record, with every verdict, time and figure, is `runs/release_1_0.rst`. The
-hand-off folder of this release is what `make handoff` builds from that commit.
+The top's databases in this run are identical, byte for byte, to those of run top-e11 in the
+working build. The release record, with every verdict, time and figure, is
+`runs/release_1_1.rst`; release 1.0 (commit fc777ae, top not signed off) is recorded in
+`runs/release_1_0.rst`. The hand-off folder of this release is what `make handoff` builds
+from its commit.
 
 ## Targets and measured results
 
@@ -43,32 +43,32 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r7 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +11.2 ps at SS in `func` (`eg_tdata[7]`); every mode and corner met | top-e11 `signoff` slack, at 9a32ef2 | met |
-| Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r7 `signoff` slack | met |
-| Hold at SS and FF, top | >= 0 | +7.6 ps at FF; removal met in `shift` | top-e11 `signoff` slack | met |
-| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r7 and top-r5 | met |
-| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,233 cells) | `make check-vt` on tile-r6 and top-e11 | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included | `make flat-timing` on tile-r6 and top-e11 | met |
-| Flat timing over the hierarchy | every slack >= 0 | setup +11.2 ps at SS in `func`; hold +5.6 ps at FF; every `shift` path met | `make flat-timing` on tile-r6 and top-e11 | met |
-| Idle standard-cell power | at most 15% of full load | 9.05% (5.885 of 65.036 mW) | `make idle-power` on tile-r6 and top-e11, extracted | met |
-| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` at fc777ae | met |
-| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` at fc777ae | met |
-| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r7 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-e11 `signoff` ir | met |
-| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-e11 | met |
-| Throughput | 64 complex MACs a cycle | 64.000 | `signoff` bench `test=workload` at fc777ae | met |
-| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r7 `signoff` size | met |
-| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 47,311 placed and routed, buffers and ties aside | top-e11 `signoff` size | met |
-| No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at fc777ae | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r6 and top-e11 | met |
-| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r7 and top-r5 | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r7 and top-r5 | met |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level; the top-e8 netlist failed 12 from seed 1 on `ahb_hreadyout` in reset, an RTL fault (design review P11) that the other netlists' starts do not reach | tile-r7 and top-e11 `signoff` gatesim | met, with the RTL fault open |
-| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-e11 `signoff` | met |
-| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-e11 `signoff` electrical and clocks | met |
-| Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-e11 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level, from a fresh clone | tile: SIGNOFF PASS (29 checks passed), with `--release` too; top: SIGNOFF PASS (31 checks passed) in the working build; no fresh-clone run of this flow | tile-r7; top-e11 at ee37f5c | tile met, top met in the working build only |
+| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r8 `signoff` slack | met |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +11.2 ps at SS in `func` (`eg_tdata[7]`); every mode and corner met | top-r6 `signoff` slack | met |
+| Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r8 `signoff` slack | met |
+| Hold at SS and FF, top | >= 0 | +7.6 ps at FF; removal met in `shift` | top-r6 `signoff` slack | met |
+| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r8 and top-r6 | met |
+| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,233 cells) | `make check-vt` on tile-r8 and top-r6 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included | `make flat-timing` on tile-r8 and top-r6 | met |
+| Flat timing over the hierarchy | every slack >= 0 | setup +11.2 ps at SS in `func`; hold +5.6 ps at FF; every `shift` path met | `make flat-timing` on tile-r8 and top-r6 | met |
+| Idle standard-cell power | at most 15% of full load | 9.05% (5.885 of 65.036 mW) | `make idle-power` on tile-r8 and top-r6, extracted | met |
+| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` at ee37f5c (release 1.1) | met |
+| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` at ee37f5c (release 1.1) | met |
+| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r8 `signoff` ir | met |
+| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-r6 `signoff` ir | met |
+| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-r6 | met |
+| Throughput | 64 complex MACs a cycle | 64.000 | `signoff` bench `test=workload` at ee37f5c (release 1.1) | met |
+| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r8 `signoff` size | met |
+| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 47,311 placed and routed, buffers and ties aside | top-r6 `signoff` size | met |
+| No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at ee37f5c (release 1.1) | met |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r8 and top-r6 | met |
+| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r8 and top-r6 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r8 and top-r6 | met |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level; the top-e8 netlist failed 12 from seed 1 on `ahb_hreadyout` in reset, an RTL fault (design review P11) that the other netlists' starts do not reach | tile-r8 and top-r6 `signoff` gatesim | met, with the RTL fault open |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-r6 `signoff` | met |
+| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-r6 `signoff` electrical and clocks | met |
+| Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-r6 `signoff` clocks | met |
+| Sign-off | SIGNOFF PASS at every level, from a fresh clone | tile: SIGNOFF PASS (29 checks passed); top: SIGNOFF PASS (31 checks passed); both with `--release` too; `make signoff` passes | tile-r8 and top-r6, fresh clone of ee37f5c | met |
 
 ## RTL freeze
 
