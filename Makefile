@@ -31,7 +31,7 @@ PROGRESS := awk '/^[a-z0-9_]+: |ERROR|^Error/ { print; fflush() }'
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '.files[]' $(DESIGN_JSON)))
 RTL_INCLUDES := $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '.inc // [] | .[]' $(DESIGN_JSON)))
 RTL_HEADERS := $(if $(RTL_INCLUDES),$(shell find $(RTL_INCLUDES) -type f | sort))
-SDC := constraints/$(LEVEL).sdc
+SDC := $(if $(filter xeng_top_eco,$(LEVEL)),build/xeng_top_eco/src/constraints/xeng_top.sdc,constraints/$(LEVEL).sdc)
 SETTINGS := flow/settings.tcl flow/$(LEVEL).tcl $(STAMPS)/make.vars $(PLATFORM_STAMP)
 OPENROAD_COMMON := $(SETTINGS) flow/scripts/common.tcl
 LEVEL_PDN := flow/$(LEVEL)/pdn.tcl
@@ -50,7 +50,7 @@ PICTURE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(PLATFORM)/lef/fakeram*.lef)
 
 # The top's stages read the tiles' abstract and slow-corner view, and its chains come from its own script
-ifeq ($(LEVEL),xeng_top)
+ifneq ($(filter xeng_top xeng_top_eco,$(LEVEL)),)
 TILE_VIEWS := build/xeng_tile/xeng_tile.lef build/xeng_tile/xeng_tile_SS.lib
 FLOORPLAN_INPUTS += $(TILE_VIEWS)
 PDN_INPUTS += $(TILE_VIEWS)
@@ -126,7 +126,7 @@ ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $
 # starts from the second. The first repairs and routes every net again, the second repairs what those routes
 # changed and routes only its own changes.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
-FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco_final,6_route)
+FINISH_SOURCE := $(if $(filter xeng_top_eco,$(LEVEL)),8_functional_eco,$(if $(LEVEL_ECO),6_eco_final,6_route))
 ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/eco_route.tcl \
   flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
 ECO_FINAL_INPUTS := $(BUILD)/6_eco.odb $(BACK_END_COMMON) flow/scripts/6_eco_final.tcl flow/scripts/eco_route.tcl \
@@ -223,8 +223,10 @@ ir: $(BUILD)/bumps.toml $(BUILD)/4_place.odb
 
 $(BUILD)/bumps.toml: $(BUILD)/3_pdn.odb flow/xeng_top/bumps.tcl $(OPENROAD_COMMON)
 	$(FLOW_OPENROAD) flow/xeng_top/bumps.tcl 2>&1 | tee $(LOGS)/bumps.log | $(PROGRESS)
+endif
 
-# Flat timing over both levels, a session for each corner and mode
+# Flat timing over both levels, a session for each corner and mode, on the released or the ECO'd top
+ifneq ($(filter xeng_top xeng_top_eco,$(LEVEL)),)
 .PHONY: flat-timing
 flat-timing: $(BUILD)/6_final.odb build/xeng_tile/6_final.odb
 	failed=; for corner in SS FF; do for mode in func shift; do \
@@ -233,6 +235,56 @@ flat-timing: $(BUILD)/6_final.odb build/xeng_tile/6_final.odb
 	    flow/scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep '^flat_timing: ' $$log; \
 	done; done; test -z "$$failed"
+endif
+
+# Functional ECO of the top
+# The released top is built as above and stays as it is. eco/ holds the change as patches, applied to a copy of
+# the sources under build/xeng_top_eco/src; the copy is synthesized as the reference netlist, and the change is
+# made on the released top's final database by flow/scripts/8_functional_eco.tcl, which reroutes only the
+# changed nets. Each step is a make of its own, so that the copy's file list is read once it exists.
+ECO_BUILD := build/xeng_top_eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb constraints designs tests/reset_x tests/latency tests/scan
+ECO_MAKE := $(MAKE) LEVEL=xeng_top_eco DESIGN_JSON=$(ECO_SOURCE)/designs/xeng_top.json
+
+.PHONY: eco-source
+eco-source:
+	$(ECO_MAKE) $(ECO_SOURCE)/.complete
+
+ifeq ($(LEVEL),xeng_top_eco)
+ECO_JSON_PATHS := .files |= map($$root + .) | .bench.files |= map($$root + .) | .model = $$root + .model | .flow.sdc |= map($$root + .)
+$(STAMPS)/source.sha256: STAGE_INPUTS = $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort)
+
+# Copy the sources and apply the patches
+# Paths in the copy's design file are made relative to the checkout's root, as the flow and signoff read them.
+$(ECO_SOURCE)/.complete: $(STAMPS)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; \
+	done
+	jq --arg root $(ECO_SOURCE)/ '$(ECO_JSON_PATHS)' designs/xeng_top.json > $(ECO_SOURCE)/designs/xeng_top.json
+	touch $@
+
+# Change the released database
+# The edits are made in one session, every other net's wire is then held as fixed special wiring by a Python
+# session of the database, and the route of the changed nets takes a third session.
+ECO_STAGE_INPUTS := build/xeng_top/6_final.odb $(BUILD)/1_synth.v $(BACK_END_COMMON) flow/scripts/8_functional_eco.tcl \
+  flow/scripts/eco_hold_wires.py flow/scripts/8_functional_eco_route.tcl flow/scripts/eco_route.tcl \
+  flow/xeng_top_eco/edits.tcl flow/xeng_top/route.tcl
+$(STAMPS)/8_functional_eco.sha256: STAGE_INPUTS = $(ECO_STAGE_INPUTS)
+$(STAMPS)/8_functional_eco.sha256: $(BUILD)/1_synth.v
+
+$(BUILD)/8_functional_eco.odb: $(STAMPS)/8_functional_eco.sha256
+	@mkdir -p $(LOGS)
+	$(FLOW_OPENROAD) flow/scripts/8_functional_eco.tcl 2>&1 | tee $(LOGS)/8_functional_eco.log | $(PROGRESS)
+	HOLD_SOURCE=$(BUILD)/8_functional_eco.edits.odb HOLD_TARGET=$(BUILD)/8_functional_eco.held.odb \
+	  HOLD_LIST=$(BUILD)/8_functional_eco.held openroad -no_init -no_splash -exit -python flow/scripts/eco_hold_wires.py \
+	  2>&1 | tee $(LOGS)/8_functional_eco.hold.log | $(PROGRESS)
+	$(FLOW_OPENROAD) flow/scripts/8_functional_eco_route.tcl 2>&1 | tee $(LOGS)/8_functional_eco_route.log | $(PROGRESS)
 endif
 
 # Checks
@@ -308,20 +360,33 @@ endif
 # Hand-off views of both levels in one folder, with a manifest
 # The levels are built first, each by a make of its own. The views' make keeps ABSTRACT_SOURCE at 6_final, so
 # that the tile's views, which the top's timing views read, are only ever remade from the tile's final database.
+# The top's views are those of the top after its functional ECO, under the top's own name.
 HANDOFF := build/handoff
 HANDOFF_LEVELS := xeng_tile xeng_top
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.odb .gds .lef .v \
   _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc))
-HANDOFF_INPUTS = build/%/6_final.odb build/%/6_final.spef constraints/%.sdc flow/%.tcl flow/settings.tcl \
-  flow/scripts/common.tcl $(PLATFORM)/.complete
 HANDOFF_TILE_VIEWS := $(addprefix build/xeng_tile/xeng_tile,.lef _SS.lib _TT.lib _FF.lib)
 HANDOFF_SELFTEST := build/handoff_selftest
 
-.PHONY: handoff handoff-views handoff-selftest
-handoff:
+# Build level, design file and constraints of each hand-off name
+handoff_level = $(if $(filter xeng_top,$1),xeng_top_eco,$1)
+handoff_json = $(if $(filter xeng_top,$1),$(ECO_SOURCE)/designs/xeng_top.json,designs/$1.json)
+handoff_sdc = $(if $(filter xeng_top,$1),$(ECO_SOURCE)/constraints/xeng_top.sdc,constraints/$1.sdc)
+.SECONDEXPANSION:
+HANDOFF_BUILD = build/$$(call handoff_level,$$*)
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.spef $$(call handoff_sdc,$$*) \
+  flow/$$(call handoff_level,$$*).tcl flow/settings.tcl flow/scripts/common.tcl $(PLATFORM)/.complete
+
+# Both levels to GDS, the top's functional ECO included
+.PHONY: layouts handoff handoff-views handoff-selftest
+layouts:
 	$(MAKE) platform
 	$(MAKE) finish views LEVEL=xeng_tile
 	$(MAKE) finish build/xeng_top/bumps.toml LEVEL=xeng_top
+	$(MAKE) eco-source
+	$(ECO_MAKE) finish
+
+handoff: layouts
 	$(MAKE) handoff-views
 
 handoff-views:
@@ -336,21 +401,21 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_VIEWS) flow/scripts/handoff_manifest.sh
 	flow/scripts/handoff_manifest.sh write $(HANDOFF) $(HANDOFF_LEVELS)
 
 # Final database, layout and netlist
-$(HANDOFF)/%.odb: build/%/6_final.odb
+$(HANDOFF)/%.odb: $(HANDOFF_BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.gds: build/%/6_final.gds
+$(HANDOFF)/%.gds: $(HANDOFF_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.v: build/%/6_final.v
+$(HANDOFF)/%.v: $(HANDOFF_BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics at each corner
 # Finishing extracts once with the kit's only rule set, and both corners read that file, so each is a copy of it.
-$(HANDOFF)/%_SS.spef $(HANDOFF)/%_FF.spef: build/%/6_final.spef
+$(HANDOFF)/%_SS.spef $(HANDOFF)/%_FF.spef: $(HANDOFF_BUILD)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $(HANDOFF)/$*_SS.spef
 	cp $< $(HANDOFF)/$*_FF.spef
@@ -359,7 +424,8 @@ $(HANDOFF)/%_SS.spef $(HANDOFF)/%_FF.spef: build/%/6_final.spef
 $(HANDOFF)/%_SS.lib $(HANDOFF)/%_TT.lib $(HANDOFF)/%_FF.lib $(HANDOFF)/%.lef: $(HANDOFF_INPUTS) flow/scripts/abstract.tcl
 	@mkdir -p $(HANDOFF)/logs
 	for corner in SS TT FF; do \
-	  LEVEL=$* DESIGN_JSON=designs/$*.json ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF) \
+	  LEVEL=$(call handoff_level,$*) DESIGN_JSON=$(call handoff_json,$*) ABSTRACT_SOURCE=6_final \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF) \
 	    $(FLOW_OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(HANDOFF)/logs/$*_abstract_$$corner.log | $(PROGRESS); \
 	done
 
@@ -367,7 +433,7 @@ $(HANDOFF)/%_SS.lib $(HANDOFF)/%_TT.lib $(HANDOFF)/%_FF.lib $(HANDOFF)/%.lef: $(
 $(HANDOFF)/%_func.sdc $(HANDOFF)/%_shift.sdc: $(HANDOFF_INPUTS) flow/scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
 	for mode in func shift; do \
-	  LEVEL=$* DESIGN_JSON=designs/$*.json SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
+	  LEVEL=$(call handoff_level,$*) DESIGN_JSON=$(call handoff_json,$*) SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
 	    $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/$*_sdc_$$mode.log | $(PROGRESS); \
 	done
 
@@ -397,22 +463,34 @@ handoff-selftest:
 	flow/scripts/expect_failure.sh "check_withdrawn: FAIL" $(HANDOFF_SELFTEST)/withdrawn.log \
 	  flow/scripts/check_withdrawn.sh $(HANDOFF_SELFTEST)/withdrawn
 
-# Full sign-off: both levels from the checkout to GDS, the sign-off command at each level, and the
-# project's own checks of what it does not measure. Every step runs; the target fails if any did.
-# A level passes only on the verdict SIGNOFF PASS: signoff exits 0 on OPEN and PARTIAL as well.
+# Full sign-off: both levels from the checkout to GDS with the top's functional ECO, the sign-off command on the
+# tile and on the ECO'd top, and the project's own checks of what it does not measure, on the ECO'd top. Every
+# step runs; the target fails if any did. A level passes only on the verdict SIGNOFF PASS: signoff exits 0 on
+# OPEN and PARTIAL as well. The tile is signed off while the top is built, and the top's sign-off run shares
+# the machine with the hand-off views and the checks, which need far less memory.
+SIGNOFF_LOGS := build/signoff/logs
+TOP_CHECKS := TOP_LEVEL=xeng_top_eco BENCH_DIR=$(ECO_SOURCE)/tb
+
 .PHONY: signoff
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	failed=; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	for level in xeng_tile xeng_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level; \
-	  flow/scripts/signoff_verdict.sh build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) flat-timing LEVEL=xeng_top || failed="$$failed flat-timing"; \
-	$(MAKE) check-floorplan LEVEL=xeng_top || failed="$$failed check-floorplan"; \
-	for check in check-withdrawn check-vt scan-shift idle-power reset-x latency; do \
-	  $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) platform || failed="$$failed platform"; \
+	$(MAKE) finish views LEVEL=xeng_tile || failed="$$failed xeng_tile-layout"; \
+	flow/scripts/signoff_level.sh xeng_tile build/signoff/xeng_tile $(SIGNOFF_LOGS)/xeng_tile.log & tile_run=$$!; \
+	$(MAKE) layouts || failed="$$failed layouts"; \
+	wait $$tile_run || failed="$$failed xeng_tile"; \
+	flow/scripts/signoff_level.sh xeng_top_eco build/signoff/xeng_top_eco $(SIGNOFF_LOGS)/xeng_top_eco.log & top_run=$$!; \
+	$(MAKE) handoff-views || failed="$$failed handoff"; \
+	$(MAKE) flat-timing LEVEL=xeng_top_eco DESIGN_JSON=$(ECO_SOURCE)/designs/xeng_top.json || failed="$$failed flat-timing"; \
+	$(MAKE) check-floorplan LEVEL=xeng_top CHECK_ODB=build/xeng_top_eco/6_final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) check-withdrawn || failed="$$failed check-withdrawn"; \
+	$(MAKE) check-vt VT_TOP_ODB=build/xeng_top_eco/6_final.odb || failed="$$failed check-vt"; \
+	$(MAKE) scan-shift $(TOP_CHECKS) || failed="$$failed scan-shift"; \
+	$(MAKE) idle-power $(TOP_CHECKS) || failed="$$failed idle-power"; \
+	$(MAKE) reset-x-eco || failed="$$failed reset-x"; \
+	$(MAKE) latency-eco || failed="$$failed latency"; \
+	wait $$top_run || failed="$$failed xeng_top_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
@@ -423,6 +501,26 @@ latency:
 
 reset-x:
 	tests/reset_x/run.sh
+
+# The same tests on the copy of the sources that carries the ECO's patches
+.PHONY: reset-x-eco reset-x-eco-selftest latency-eco
+# The AHB case runs on the ECO's final netlist as well, whose flops keep their register names.
+reset-x-eco: eco-source
+	@mkdir -p build/reset_x_eco
+	fail() { echo "[reset-x] FAIL: $$1"; exit 1; }; source tests/scan/gate_level.sh; cell_models build/reset_x_eco/cells.v
+	RTL_ROOT=$(CURDIR) RESET_X_BUILD=$(CURDIR)/build/reset_x_eco RESET_X_NETLIST=$(CURDIR)/$(ECO_BUILD)/6_final.v \
+	  RESET_X_CELLS=$(CURDIR)/build/reset_x_eco/cells.v $(ECO_SOURCE)/tests/reset_x/run.sh
+
+# The ECO's AHB cases on the released RTL, where they must fail
+reset-x-eco-selftest: eco-source
+	rm -rf build/reset_x_eco_fault
+	mkdir -p build/reset_x_eco_fault/$(ECO_SOURCE)
+	cp -r rtl build/reset_x_eco_fault/$(ECO_SOURCE)/
+	RTL_ROOT=build/reset_x_eco_fault RESET_X_BUILD=$(CURDIR)/build/reset_x_eco_fault/sim flow/scripts/expect_failure.sh \
+	  "FAIL: ahb_ready ahb_ready_reset_asserted" build/reset_x_eco_fault/selftest.log $(ECO_SOURCE)/tests/reset_x/run.sh
+
+latency-eco: eco-source
+	RTL_ROOT=$(CURDIR) LATENCY_BUILD=$(CURDIR)/build/latency_eco $(ECO_SOURCE)/tests/latency/run.sh
 
 reset-x-selftest:
 	rm -rf build/reset_x_fault
@@ -465,19 +563,25 @@ idle-power-selftest:
 bench:
 	signoff run signoff/xeng_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_xeng_tile
 	signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_xeng_top
+	$(MAKE) eco-source
+	signoff run signoff/xeng_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_xeng_top_eco
 
-# Constraints and taps before routing: the tile on its placed database, the top on its netlist
+# Constraints and taps before routing: the tile on its placed database, the top and its ECO on their netlists
 early:
 	$(MAKE) place LEVEL=xeng_tile
 	signoff run signoff/xeng_tile.toml --early build/xeng_tile/4_place.odb
 	$(MAKE) synth LEVEL=xeng_top
 	signoff run signoff/xeng_top.toml --early build/xeng_top/1_synth.v
+	$(MAKE) eco-source
+	$(ECO_MAKE) synth
+	signoff run signoff/xeng_top_eco.toml --early build/xeng_top_eco/1_synth.v
 
 # Continuous integration
 ci:
 	$(MAKE) platform check-withdrawn check-withdrawn-selftest
 	$(MAKE) latency reset-x reset-x-selftest
 	$(MAKE) bench
+	$(MAKE) reset-x-eco-selftest
 	$(MAKE) place checks selftests LEVEL=xeng_tile
 	$(MAKE) early
 

@@ -1,6 +1,9 @@
 # Flat timing over the hierarchy
 
-set ::env(LEVEL) xeng_top
+# The released top or the top after its functional ECO
+if {![info exists ::env(LEVEL)] || $::env(LEVEL) ni {xeng_top xeng_top_eco}} {
+  set ::env(LEVEL) xeng_top
+}
 source flow/settings.tcl
 
 # Corner, mode and limits
@@ -21,8 +24,8 @@ proc input_file {variable default} {
   }
   return $path
 }
-set top_netlist [input_file FLAT_TOP_NETLIST build/xeng_top/6_final.v]
-set top_spef [input_file FLAT_TOP_SPEF build/xeng_top/6_final.spef]
+set top_netlist [input_file FLAT_TOP_NETLIST $build_dir/6_final.v]
+set top_spef [input_file FLAT_TOP_SPEF $build_dir/6_final.spef]
 set tile_netlist [input_file FLAT_TILE_NETLIST build/xeng_tile/6_final.v]
 set tile_spef [input_file FLAT_TILE_SPEF build/xeng_tile/6_final.spef]
 

@@ -6,6 +6,8 @@ test_dir=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$test_dir/../.." && pwd)
 cd "$repo"
 build_dir=${POWER_BUILD:-build/power}
+top_level=${TOP_LEVEL:-xeng_top}
+bench_dir=${BENCH_DIR:-tb}
 limit_pct=15
 window_cycles=5040
 clock_period_ns=1.0
@@ -23,9 +25,9 @@ mkdir -p "$build_dir"
 
 # Find each level's newest database and its netlist
 tile_odb=$(level_database xeng_tile) || fail "no database for xeng_tile"
-top_odb=$(level_database xeng_top) || fail "no database for xeng_top"
+top_odb=$(level_database "$top_level") || fail "no database for $top_level"
 tile_netlist=$(level_netlist xeng_tile) || fail "no netlist for xeng_tile"
-top_netlist=$(level_netlist xeng_top) || fail "no netlist for xeng_top"
+top_netlist=$(level_netlist "$top_level") || fail "no netlist for $top_level"
 echo "idle_power: tile $tile_odb, netlist $tile_netlist"
 echo "idle_power: top $top_odb, netlist $top_netlist"
 mapfile -t tiles < <(awk '$1 == "xeng_tile" { print $2 }' "$top_netlist")
@@ -43,8 +45,8 @@ cell_models "$build_dir/cells.v"
 echo "idle_power: $(grep -c '^module' "$build_dir/cells.v") cell models"
 
 # Build the bench on the netlists, unless the same inputs were built before
-sources=("$build_dir/cells.v" tests/scan/clock_gate_cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv
-  "$tile_netlist" "$top_netlist" tb/xeng_model_pkg.sv tb/xeng_tb.sv "$test_dir/power_tb.sv")
+sources=("$build_dir/cells.v" tests/scan/clock_gate_cells.v "$bench_dir/models/fakeram_256x64.sv" "$bench_dir/models/fakeram7_256x256.sv"
+  "$tile_netlist" "$top_netlist" "$bench_dir/xeng_model_pkg.sv" "$bench_dir/xeng_tb.sv" "$test_dir/power_tb.sv")
 stamp=$(cat "${sources[@]}" | sha256sum | cut -d' ' -f1)
 simulator=$build_dir/obj/power_sim
 if [ -x "$simulator" ] && [ "$(cat "$build_dir/obj/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
@@ -92,7 +94,7 @@ activity=()
 for run in idle workload; do
   activity+=("$run" "$build_dir/$run.top.saif" power_tb/bench/dut)
 done
-POWER_ODB=$top_odb POWER_ACTIVITY="${activity[*]}" LEVEL=xeng_top \
+POWER_ODB=$top_odb POWER_ACTIVITY="${activity[*]}" LEVEL=$top_level \
   openroad -no_init -no_splash -exit -threads 4 "$test_dir/level_power.tcl" > "$build_dir/power_top.log" 2>&1 \
   || { grep "level_power\|Error" "$build_dir/power_top.log" | tail -5; fail "power of xeng_top"; }
 activity=()

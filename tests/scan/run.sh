@@ -6,6 +6,7 @@ test_dir=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$test_dir/../.." && pwd)
 cd "$repo"
 build_dir=${SCAN_BUILD:-build/scan}
+top_level=${TOP_LEVEL:-xeng_top}
 cut_chain=0
 [ "${1:-}" = "--cut-chain" ] && cut_chain=1
 
@@ -17,7 +18,7 @@ fail() {
 source "$test_dir/gate_level.sh"
 mkdir -p "$build_dir"
 tile_netlist=${SCAN_TILE_NETLIST:-$(level_netlist xeng_tile)} || fail "no netlist or database for xeng_tile"
-top_netlist=${SCAN_TOP_NETLIST:-$(level_netlist xeng_top)} || fail "no netlist or database for xeng_top"
+top_netlist=${SCAN_TOP_NETLIST:-$(level_netlist "$top_level")} || fail "no netlist or database for $top_level"
 tile_chains=build/xeng_tile/4_place.chains
 top_chains=build/xeng_top/4_place.chains
 for file in "$tile_netlist" "$top_netlist" "$tile_chains" "$top_chains"; do
