@@ -102,15 +102,9 @@ from = ["level1_length", "level3_length", "level1_emit", "level3_emit"]
 reason = "the configuration can be written only while ENABLE is low, and the core copies it at the start, which follows the synchronized ENABLE"
 
 # Resets
-# The bus ready follows the raw fabric reset through one gate, so that the slave is ready in every cycle of
-# the reset; the path is timed against the AHB port's budget in both modes.
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["ahb_hreadyout"]
-modes = ["func"]
-reason = "hresetn forces ahb_hreadyout high while it is low and is released on an hclk edge, as AHB-Lite requires, so the output settles within the cycle under its own maximum delay"
-
+# The fabric reset's other load is the gate that forces ahb_hreadyout high while it is low. That path ends at
+# a port, where the crossings search lists nothing, and the constraints time it as an AHB path from hresetn,
+# which AHB-Lite releases on an hclk edge.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -123,7 +117,7 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.sync_q"]
 modes = ["func"]
-reason = "the fabric reset is released through its reset synchronizer"
+reason = "the fabric reset is released through its reset synchronizer; its path to ahb_hreadyout through one gate ends at a port and is timed as an AHB path"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
