@@ -7,7 +7,10 @@ shown with a concrete failing case. The specification carries every fix. The las
 names the test or run that covers the finding. Findings D1 to D3 came later, from layout runs and from the
 bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
 P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run of run
-top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11.
+top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11. P12 and P13 came from reading
+release 1.1. E1 to E8 came from a review of the functional ECO that fixes P11, made before
+its layout by a reader who had the requirements, *Interface* and the ECO's plan, and from
+the benches written for that ECO.
 
 .. list-table::
    :header-rows: 1
@@ -247,14 +250,101 @@ top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11.
        captured transfer and a count of 7 holds the data phase until the count reaches 6.
        The final netlist of run top-e8 started from such a state in gate simulation.
      - medium
-     - Not fixed yet. The wait must apply only once ``hresetn`` has risen, so that the count
-       and the captured transfer are cleared while the port is in reset. The fix is to force
-       ``ahb_hreadyout`` high while the ``hresetn`` port itself is low: the synchronized reset
-       cannot serve, since it releases two edges after ``hresetn``, too late to hold a transfer
-       in the first cycle after reset. An Icarus probe of ``ahb_regs`` with that change, from
-       the same start state, keeps ``ahb_hreadyout`` high through reset (0 cycles low, against
-       6 without it). The change adds a path from ``hresetn`` to ``ahb_hreadyout`` and needs a
-       new synthesis and layout of the top, and is not in this RTL.
-     - ``signoff`` gatesim on the top-e8 netlist (12 of 24 runs fail, those that start from
-       seed 1); the top-e9 netlist, whose start from seed 1 differs, passes 24 of 24; an
-       Icarus probe of ``ahb_regs`` from that state (run record of top-e8)
+     - Fixed in release 1.2 by the functional ECO (run top-f1): ``ahb_hreadyout`` is
+       ``!reset_wait || !hresetn``, one NAND gate on the released database in place of the
+       inverter that drove the port's buffer. The synchronized reset cannot serve, since it
+       rises four edges after ``hresetn``, too late to hold a transfer made in the first
+       cycle after reset. Release 1.1's RTL keeps the fault.
+     - The bench's check of ``ahb_hreadyout`` in every ``hclk`` cycle from time zero, with a
+       transfer captured in each fabric reset (both ``resets`` runs fail on release 1.1's RTL
+       and pass on the ECO's); the four-state reset simulation's cases ``ahb_ready`` and
+       ``ahb_ready_reset_asserted`` from the P11 state, which fail on release 1.1's RTL and
+       netlists and pass on the ECO's RTL and final netlist; ``signoff`` gatesim and the
+       fault ``hreadyout_not_forced`` of the ECO's sign-off
+   * - P12
+     - The top's setup margin, +11.2 ps at ``eg_tdata[7]`` in release 1.1, rests on useful
+       skew that the second timing ECO round gave two egress port registers. The 64-bit
+       fan-out from ``u_egress_arb.word_q`` to the port registers has no structural margin.
+     - low
+     - Open. At the next synthesis of the top, ``word_q`` gets a copy for each group of data
+       bits, so that no register drives the whole bus.
+     - ``signoff`` slack at SS; runs top-e11 and top-f1 (+11.2 ps)
+   * - P13
+     - The scan chains are unbalanced: 16 tile chains of 502 flops, four top chains of 2,038
+       and the fabric chain of 119. Shift time is set by the top's chains, at four times the
+       tile's.
+     - low
+     - Open. At the next layout of the top, more top chains, or the top's flops shared over
+       the tile chains' ports.
+     - ``make scan-shift`` (21 of 21 chains shift)
+   * - E1
+     - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
+       cycle, which is where a power-up capture holds the bus, and the all-ones start of gate
+       simulation never reaches the P11 state, because the synchronizer's retiming flops then
+       hold the fabric reset high at first and the capture is flushed. Release 1.1's RTL
+       passed the bench from zeros, ones and 12 random starts.
+     - medium
+     - The bench checks ``ahb_hreadyout`` and ``ahb_hresp`` in both halves of every ``hclk``
+       cycle from time zero. The four-state reset simulation deposits the P11 state, also with
+       the synchronizer's outputs asserted.
+     - Bench ``resets`` runs; ``make reset-x-eco`` and ``make reset-x-eco-selftest``
+   * - E2
+     - A transfer started while ``hresetn`` is low completes with OKAY either way, but a write
+       sampled at the last reset edge is held and applied after the rise, and one sampled an
+       edge earlier is dropped. *Interface* gave no outcome for either.
+     - medium
+     - *Interface* requires IDLE during reset, as AHB-Lite does, and gives both outcomes.
+     - Bench ``resets`` runs: writes captured at the last reset edge and at an earlier one,
+       each checked against its stated outcome
+   * - E3
+     - A write whose data phase is under way when ``hresetn`` falls still takes effect,
+       because the registers enter reset two edges after the port. A write of 1 to a sticky
+       bit of ``STATUS`` cut so clears the core's bit, which *Interface* said a fabric reset
+       keeps. Release 1.1 behaves the same.
+     - low
+     - Open in the logic: *Interface* now states the outcome. Blocking the clear request with
+       the ``hresetn`` port takes more than a gate in the released netlist, so it waits for the
+       next synthesis of the top.
+     - Bench ``resets`` runs: a ``STATUS`` write with ``hresetn`` falling in its data phase,
+       twice a run at different times in the cycle
+   * - E4
+     - The plan timed the new path with ``set_max_delay 2100`` to ``ahb_hreadyout``. The timer
+       takes off both the 1.8 ns output delay and the 100 ps uncertainty there, which leaves
+       200 ps against the 300 ps that its reason gave. The specification's limits also bound
+       every maximum delay to 1 ns.
+     - low
+     - In ``func`` ``hresetn`` has the AHB input delay, so the path is an ordinary AHB path
+       with 300 ps, and the reset synchronizer's first flops keep only their removal
+       exception. No maximum delay is set on ``hresetn``.
+     - ``signoff`` sdc, constrained and slack on run top-f1
+   * - E5
+     - The port table listed ``hresetn`` as asynchronous, while the new path assumes that it
+       is released on an ``hclk`` edge. Released 0.1 ns before an edge, ``ahb_hreadyout``
+       could fall 1.77 ns after the master's required time.
+     - low
+     - *Interface* states that ``hresetn`` is released on an ``hclk`` edge within the AHB input
+       delay, as AHB-Lite requires.
+     - The constraints' input delay on ``hresetn``. The bench releases ``hresetn`` at the
+       falling ``hclk`` edge, which zero-delay simulation does not tell from the limit.
+   * - E6
+     - After a transfer captured in the last cycle of reset, the first access after the rise
+       completes exactly 6 ``hclk`` cycles after it, at the limit that *Interface* gives.
+     - low
+     - None: the limit holds, and the bench applies it to every access after a rise.
+     - Bench ``resets`` runs
+   * - E7
+     - A core reset while a word was held by ``eg_tready`` low was never run, so an
+       ``eg_tvalid`` that fell two cycles late went unseen.
+     - low
+     - The ``resets`` runs hold a word at the port and reset the core.
+     - Bench ``resets`` runs, seen to fail on a copy whose egress reset is two cycles late
+   * - E8
+     - The four-state simulation's ``power_up`` case reads ``STATUS`` at the edge that ends
+       the data phase, where the read data depends on the simulator's event order: the bus
+       can already show the next, idle cycle, whose 0 is also what ``STATUS`` reads after reset.
+     - low
+     - The ECO's copy of that bench samples the read data half a cycle before the data phase
+       ends. In Icarus the old read was not blind: with ``CFG_ERR`` left without a reset, both
+       copies fail on an unknown ``STATUS``.
+     - ``make reset-x-eco``; the same run with ``CFG_ERR`` left without a reset, on both copies
+       of the bench

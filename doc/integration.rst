@@ -9,7 +9,9 @@ and the plan of the block in the *Canastero-XENG specification*.
 
 Each figure on this page names the run that measured it. Runs tile-r8 and top-r6 are the
 two levels as built for release 1.1 (commit ee37f5c) from a fresh clone, and both give
-SIGNOFF PASS. Run top-r6 is the same database, byte for byte, as run top-e11 of the working
+SIGNOFF PASS. Release 1.2 is release 1.1's top with the functional ECO of the
+specification's section Functional ECO (run top-f1), which changes one gate and three nets
+and leaves every other figure on this page as it was, unless a row names run top-f1. Run top-r6 is the same database, byte for byte, as run top-e11 of the working
 build, and runs tile-r5 to tile-r7 built the same tile before, so figures that name those
 runs hold for release 1.1 too. Runs top-r2 to top-r5 are earlier layouts of the top, whose
 figures are given only where they were not measured again. Times are at SS (0.63 V, 100 C)
@@ -23,8 +25,9 @@ unless a row says otherwise.
 Views
 -----
 
-``make handoff`` builds both levels from the checkout to GDS and gathers their views in
-``build/handoff/``. A manifest in that folder lists every file with its level,
+``make handoff`` builds both levels from the checkout to GDS, makes the top's functional ECO
+on the released top, and gathers the views of the tile and of the ECO'd top in
+``build/handoff/``. The top's views keep the name ``xeng_top``. A manifest in that folder lists every file with its level,
 its corner or mode, its size and its checksum. Each view is made as follows:
 
 .. list-table::
@@ -63,6 +66,15 @@ its corner or mode, its size and its checksum. Each view is made as follows:
      - ``func``, ``shift``
      - The block's constraints as the timer holds them on the routed database, one file for
        each mode, with each port budget tied to its reference register (see below).
+
+From release 1.2 the slave's ready is forced high through one gate while ``hresetn`` is low,
+so ``hresetn`` is timed as an input of ``hclk`` and must be released on an ``hclk`` edge
+within the AHB input delay of 1.8 ns. The path takes 113.4 ps inside the block at SS in
+``func`` (run top-f1), against the 300 ps that *Interface* allows it. The top's Liberty
+views carry it as a non-unate combinational arc from ``hresetn`` to ``ahb_hreadyout``. Its
+tables give the longer path through the reset synchronizer's test-mode bypass, since the
+views keep the test pins free: 268.0 ps at SS into the smallest load, where release 1.1's
+views had a positive-unate arc of 228.6 ps through that bypass alone.
 
 The Liberty views carry no derate and no clock uncertainty, so you apply your own once.
 A driving cell on the clock port would add about 25 ps to every arc, which your clock tree
@@ -154,7 +166,7 @@ Resets
 ------
 
 Both clocks must run while a reset is held. Each reset is synchronized inside the block,
-so it can be asserted in any cycle and released in any order.
+so it can be asserted in any cycle and the two can be released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +182,8 @@ so it can be asserted in any cycle and released in any order.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - Resets the registers, so ``ENABLE`` falls and the core stops as after a write of 0.
-       The core's counts and sticky bits are kept.
+       The core's counts and sticky bits are kept. Assert it in any cycle, and release it on
+       an ``hclk`` edge, as AHB-Lite requires.
 
 The full behaviour, with the handshakes and the first accepted transfer, is in the Resets
 section of *Interface*. The 16 cycles cover the longest reset path in the block, which is
@@ -330,14 +343,17 @@ Open items
 ----------
 
 Both levels give SIGNOFF PASS in release 1.1, and flat timing and every project check pass.
-One fault of the RTL is known and not fixed in this release. Gate simulation of an earlier
-netlist of the top (run top-e8) showed that ``ahb_hreadyout`` can stay low for up to seven
-``hclk`` cycles while ``hresetn`` is asserted, when the block powers up with a captured
-transfer and the reset-wait counter at 7 (finding P11 of the design review). The netlist of
-release 1.1 passes its gate simulation from every start that the sign-off command draws,
-but the RTL holds the fault. Until it is fixed, hold ``hresetn`` for at least eight ``hclk``
-cycles at power-up, as the reset table asks, and let your fabric accept ``ahb_hreadyout``
-low during that reset.
+Release 1.1's RTL holds one fault: ``ahb_hreadyout`` can stay low for up to seven ``hclk``
+cycles while ``hresetn`` is asserted, when the block powers up with a captured transfer and
+the reset-wait counter at 7 (finding P11 of the design review). With release 1.1 only, hold
+``hresetn`` for at least eight ``hclk`` cycles at power-up, as the reset table asks, and let
+your fabric accept ``ahb_hreadyout`` low during that reset. Release 1.2 fixes the fault by
+its functional ECO, and the workaround does not apply to it.
 
 The setup margin of the egress port's registers is small: +11.2 ps at SS, reached by
-clocking two of them later with buffers of their own in the second ECO round (run top-e11).
+clocking two of them later with buffers of their own in the second ECO round (run top-e11),
+and unchanged by the functional ECO (run top-f1). A copy of the egress word register for
+each group of data bits would give it margin at the next synthesis of the top (finding P12).
+The scan chains are unbalanced, so that the top's four chains of 2,038 flops set the shift
+time (finding P13). A write whose data phase is under way when ``hresetn`` falls still takes
+effect, a sticky-bit clear included (finding E3).

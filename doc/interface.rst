@@ -30,8 +30,8 @@ Top-level ports
      - Core reset, active low
    * - ``hresetn``
      - in
-     - async
-     - Fabric reset, active low
+     - async, ``hclk``
+     - Fabric reset, active low, asserted asynchronously and released on an ``hclk`` edge
    * - ``smp_data[255:0]``
      - in
      - ``clk``
@@ -343,10 +343,29 @@ Both may be asserted together or in any order, in any cycle, also in mid-traffic
 The core ignores samples from the cycle in which ``rst_n`` falls until 16 cycles after it
 rises. ``eg_tvalid`` is low from at most 4 cycles after ``rst_n`` falls until after reset.
 
+``ahb_hreadyout`` is high in every ``hclk`` cycle while ``hresetn`` is low, from the first,
+whatever state the port powered up in. It follows ``hresetn`` through one gate, so
+``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires, within the AHB input
+delay of 1.8 ns. The path from ``hresetn`` to ``ahb_hreadyout`` then has 300 ps in ``func``
+(the 4.0 ns period less 1.8 ns at each end and the 100 ps uncertainty), and the shift budget
+of 2 ns at each end in ``shift``. Release 1.1 breaks the first rule after some power-up
+states, and the integration notes give its workaround.
+
 The AHB port accepts a transfer in any cycle after ``hresetn`` rises, including the first.
 While the registers are still held in reset, the slave holds ``ahb_hreadyout`` low in the
 data phase and completes the transfer once they leave reset, at most 6 ``hclk`` cycles after
-``hresetn`` rises. ``ahb_hreadyout`` is high during reset.
+``hresetn`` rises.
+
+A master must keep ``ahb_htrans`` at IDLE while ``hresetn`` is low. A transfer that is
+started anyway completes with OKAY. If its address phase is sampled at the last ``hclk``
+edge at which ``hresetn`` is low, it is held and completed as a transfer in the first cycle
+after reset. Otherwise it ends while ``hresetn`` is low and has no effect, and a read returns 0 or
+a register's reset value.
+
+A write whose data phase is under way when ``hresetn`` falls still takes effect at the next
+``hclk`` edge, because the registers enter reset two edges after the port. The registers are
+then reset, but a write of 1 to a sticky bit of ``STATUS`` has already cleared that bit in the
+core.
 
 Tile ports
 ----------

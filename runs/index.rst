@@ -516,6 +516,29 @@ Area is the standard-cell area in um2, macros aside.
      - 62,701 without fill
      - 8,348
 
+   * - top-f1
+     - 0299050
+     - top
+     - functional ECO on top-r6's final database (design review P11): one gate, three nets rerouted, every other net held; whole sign-off: SIGNOFF FAIL, 30 passed, on two entries of its configuration (the removed inverter not yet excepted, a crossing entry that matched nothing)
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,701 without fill
+     - 8,348
+   * - top-f2
+     - d9cccec
+     - top
+     - the same database, judged by ``make signoff`` in the working build with the corrected configuration: SIGNOFF PASS xeng_top_eco, 33 passed; tile SIGNOFF PASS; flat timing and every project check pass
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,701 without fill
+     - 8,348
+
 Records
 -------
 
@@ -532,6 +555,7 @@ Records
    top_ir
    release_1_0
    release_1_1
+   top_functional_eco
 
 RTL freeze
 ----------

@@ -11,13 +11,37 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: signed off.** Release 1.1 (commit ee37f5c) was built once by `make signoff`
-from a fresh clone, with an empty build folder and `HOME` and eight threads, and gave
-SIGNOFF PASS at both levels, with `--release` too; flat timing over the hierarchy and every
-project check passed (`signoff: every level and check passed`). `signoff/pending` is empty.
-One RTL fault is known and not fixed in this release: `ahb_hreadyout` can stay low for up to
-seven `hclk` cycles in reset after some power-up states (design review P11). Its fix needs a
-new synthesis and layout of the top, and the integration notes give the workaround.
+**Status: release 1.1 signed off; release 1.2 signed off in the working build only.**
+Release 1.1 (commit ee37f5c) was built once by `make signoff` from a fresh clone, with an
+empty build folder and `HOME` and eight threads, and gave SIGNOFF PASS at both levels, with
+`--release` too; flat timing over the hierarchy and every project check passed. Its RTL
+holds one known fault: `ahb_hreadyout` can stay low for up to seven `hclk` cycles in reset
+after some power-up states (design review P11). Release 1.2 fixes it by a functional ECO
+on release 1.1's final top database (one gate, three nets), described below; it has not yet
+been built and signed off from a fresh clone. `signoff/pending` is empty.
+
+## Release 1.2 (in preparation)
+
+Release 1.2 is release 1.1's tile and top with the functional ECO of the specification's
+section Functional ECO. The release's RTL, constraints and flow are those of release 1.1,
+and `eco/` holds the change as patches that make applies to a copy of the sources under
+`build/xeng_top_eco/src`. `make signoff` builds release 1.1's top, makes the ECO on it, signs
+off the tile and the ECO'd top (`signoff/xeng_top_eco.toml`), and runs flat timing and every
+project check on the ECO'd top; `make handoff` gathers the ECO'd top's views with the tile's.
+
+| | |
+|---|---|
+| ECO layout | run top-f1, working build, commit 0299050: `eco_hreadyout_nand` (NAND2x1) in place of the inverter `_74857_`; 1 cell added, 1 removed, 0 moved, 3 nets rerouted, every other net's wiring the release's; made again from a fresh clone, byte-identical |
+| `make signoff` | run top-f2, working build, commit d9cccec: `signoff: every level and check passed` (tile SIGNOFF PASS, 29 passed; ECO'd top SIGNOFF PASS, 33 passed; flat timing, check-floorplan, check-withdrawn, check-vt, scan-shift, idle-power, reset-x-eco, latency-eco) |
+| New path | `hresetn` to `ahb_hreadyout`: 113.4 ps inside the block against 300 ps, slack +186.5 ps at SS in `func` (top-f1) |
+| Closed | P11: the bench's `resets` runs and the four-state cases from the P11 state fail on release 1.1's RTL and pass on the ECO's RTL and final netlist |
+| Open | P12 (egress fan-out margin), P13 (scan chain balance), E3 (a write in flight when `hresetn` falls takes effect); `make signoff`, `make handoff` and both `--release` runs from a fresh clone of a release 1.2 commit |
+
+The ECO's figures, from run top-f1 and the working build's `make signoff` (run top-f2),
+are in `runs/top_functional_eco.rst`. Every sign-off figure of the top in run top-f2 equals
+release 1.1's in the targets table below (setup +11.2 ps, hold +7.6 ps, slews, skews, drop,
+power, cells, coverage and mutants), as do flat timing (FF `func` setup +177.6 ps against
++177.5 ps), idle power and the SLVT share.
 
 ## Release 1.1
 
@@ -103,7 +127,10 @@ make. Choose the level with `LEVEL`:
     make platform                       # run-time copy of the kit without the withdrawn macro
     make finish views LEVEL=xeng_tile   # the tile to GDS, then its abstract and timing views
     make finish LEVEL=xeng_top          # the top, with the tile's abstract as a macro, to GDS
-    make handoff                        # both levels, then every hand-off view in build/handoff
+    make eco-source                     # the copy of the sources with eco/ applied
+    make LEVEL=xeng_top_eco DESIGN_JSON=build/xeng_top_eco/src/designs/xeng_top.json finish
+                                        # the functional ECO on the released top, to GDS
+    make handoff                        # both levels and the ECO, then every hand-off view
     make pictures                       # the final layout pictures in runs/pictures
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
@@ -128,8 +155,10 @@ It runs the technology set-up with its check that no file names the withdrawn ma
 latency test, the four-state reset simulation, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the tile's flow through placement with its constraint,
 layout, chain and floorplan checks and their fault cases, and `signoff run --early` at both
-levels. `make signoff` rebuilds both levels from the checkout to GDS, runs the sign-off command at
-each level and the project's own checks, and fails if any of them fails; a level counts only
+levels, and for the ECO'd top the same sign-off groups, its early run and the four-state
+cases' fault case. `make signoff` rebuilds both levels from the checkout to GDS with the
+top's functional ECO, runs the sign-off command on the tile and on the ECO'd top and the
+project's own checks on the ECO'd top, and fails if any of them fails; a level counts only
 with the verdict SIGNOFF PASS in its report (`flow/scripts/signoff_verdict.sh`), since the
 sign-off command also exits 0 on OPEN and PARTIAL. It takes hours and runs outside CI. Its parts can be run one by one:
 
@@ -137,6 +166,8 @@ sign-off command also exits 0 on OPEN and PARTIAL. It takes hours and runs outsi
     signoff run signoff/xeng_tile.toml --out build/signoff/xeng_tile
     make check-vt scan-shift idle-power                 # SLVT share, scan shift, idle power
     make flat-timing LEVEL=xeng_top                     # timing over the hierarchy
+    make flat-timing LEVEL=xeng_top_eco DESIGN_JSON=build/xeng_top_eco/src/designs/xeng_top.json
+    make reset-x-eco latency-eco                        # the ECO's copy of the RTL tests
 
 Each of the project's own checks has a fault case (`make selftests`, `check-vt-selftest`,
-`scan-shift-selftest`, `idle-power-selftest`, `reset-x-selftest`) on which it must fail.
+`scan-shift-selftest`, `idle-power-selftest`, `reset-x-selftest`, `reset-x-eco-selftest`) on which it must fail.
