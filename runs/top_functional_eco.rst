@@ -126,6 +126,9 @@ date by its content stamps). It ended ``signoff: every level and check passed``:
    * - reset-x-eco, latency-eco
      - PASS, the AHB cases on the ECO's final netlist too; 4 and 6 cycles
 
+``signoff run signoff/xeng_top_eco.toml --release`` on the same working build afterwards
+(12:32 to 13:53) gave ``SIGNOFF PASS xeng_top_eco: 33 passed; not applicable: antenna``.
+
 The ECO's own figures in run top-f2: ``cells_added`` 1, ``cells_removed`` 1,
 ``cells_moved`` 0, ``cells_resized`` 0, ``nets_rerouted`` 3, against goals of at most 4, 4,
 0 and 12; the filler cells are not counted. ``frozen`` passed on placement, clock tree,

@@ -11,7 +11,7 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: release 1.1 signed off; release 1.2 signed off in the working build only.**
+**Status: release 1.1 signed off. Release 1.2 passes `make signoff` in the working build and is not yet signed off from a fresh clone.**
 Release 1.1 (commit ee37f5c) was built once by `make signoff` from a fresh clone, with an
 empty build folder and `HOME` and eight threads, and gave SIGNOFF PASS at both levels, with
 `--release` too; flat timing over the hierarchy and every project check passed. Its RTL
@@ -33,6 +33,7 @@ project check on the ECO'd top; `make handoff` gathers the ECO'd top's views wit
 |---|---|
 | ECO layout | run top-f1, working build, commit 0299050: `eco_hreadyout_nand` (NAND2x1) in place of the inverter `_74857_`; 1 cell added, 1 removed, 0 moved, 3 nets rerouted, every other net's wiring the release's; made again from a fresh clone, byte-identical |
 | `make signoff` | run top-f2, working build, commit d9cccec: `signoff: every level and check passed` (tile SIGNOFF PASS, 29 passed; ECO'd top SIGNOFF PASS, 33 passed; flat timing, check-floorplan, check-withdrawn, check-vt, scan-shift, idle-power, reset-x-eco, latency-eco) |
+| `--release` | `signoff run signoff/xeng_top_eco.toml --release` in the same working build: SIGNOFF PASS xeng_top_eco, 33 passed |
 | New path | `hresetn` to `ahb_hreadyout`: 113.4 ps inside the block against 300 ps, slack +186.5 ps at SS in `func` (top-f1) |
 | Closed | P11: the bench's `resets` runs and the four-state cases from the P11 state fail on release 1.1's RTL and pass on the ECO's RTL and final netlist |
 | Open | P12 (egress fan-out margin), P13 (scan chain balance), E3 (a write in flight when `hresetn` falls takes effect); `make signoff`, `make handoff` and both `--release` runs from a fresh clone of a release 1.2 commit |
