@@ -11,7 +11,16 @@ image = os.environ["PICTURE_PNG"]
 lefs = os.environ["PICTURE_LEFS"].split()
 width, height = (int(side) for side in (os.environ.get("PICTURE_SIZE") or "1000x1900").split("x"))
 by_unit = os.environ.get("PICTURE_UNITS", "0") not in ("", "0")
-print(f"picture: {definition} -> {image}{', cells by unit, no routing' if by_unit else ''}")
+# A window in um ("left bottom right top") draws that part of the die with every routing layer, and the cells
+# and nets named in PICTURE_MARK in red; without it the whole die is drawn.
+window = os.environ.get("PICTURE_WINDOW", "").split()
+marked = set(os.environ.get("PICTURE_MARK", "").split())
+if window and (len(window) != 4 or by_unit):
+    print("picture: ERROR, PICTURE_WINDOW takes four numbers in um and is not drawn by unit")
+    sys.exit(1)
+window = pya.DBox(*(float(value) for value in window)) if window else None
+print(f"picture: {definition} -> {image}{', cells by unit, no routing' if by_unit else ''}"
+      f"{f', window {window}, marked {sorted(marked)}' if window else ''}")
 
 # Cell and macro sizes from the LEFs
 sizes = {}
@@ -88,32 +97,56 @@ if not by_unit:
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.cell_outline_layer = "OUTLINE"
+    if window:
+        options.lefdef_config.net_property_name = "NET"
     layout = pya.Layout()
     layout.read(definition, options)
     top = layout.top_cell()
 
-    # Draw cell and macro boxes from the placed components
+    # Draw cell and macro boxes from the placed components, marked cells on a layer of their own
     cell_layer = layout.layer(pya.LayerInfo(201, 0, "CELLS"))
     macro_layer = layout.layer(pya.LayerInfo(200, 0, "MACRO"))
+    mark_layer = layout.layer(pya.LayerInfo(202, 0, "MARK"))
+    found = set()
     for name, master, x, y, orientation in components:
-        layer = macro_layer if master in blocks else cell_layer
+        layer = mark_layer if name in marked else macro_layer if master in blocks else cell_layer
+        found.update({name} & marked)
         top.shapes(layer).insert(component_box(master, x, y, orientation).to_itype(layout.dbu))
     top.flatten(True)
 
-    # Show macros, cell outlines, supply straps and pins
+    # Wires of the marked nets inside the window go onto the mark layer too
+    if window:
+        for index in list(layout.layer_indexes()):
+            info = layout.get_info(index)
+            if not re.fullmatch(r"(M|V)\d+", info.name or ""):
+                continue
+            for shape in top.shapes(index).each_touching(window.to_itype(layout.dbu)):
+                net = layout.properties(shape.prop_id) if shape.prop_id else []
+                names = {str(value) for key, value in net if str(key) == "NET"}
+                if names & marked:
+                    found.update(names & marked)
+                    top.shapes(mark_layer).insert(shape.polygon)
+        if found != marked:
+            print(f"picture: ERROR, not in the DEF or not in the window: {sorted(marked - found)}")
+            sys.exit(1)
+
+    # Show macros, cell outlines, supply straps and pins; in a window every routing layer, the marks on top
     view.show_layout(layout, False)
     view.clear_layers()
     styles = {"MACRO": 0x8080ff, "CELLS": 0x707070, "OUTLINE": 0x000000, "M4": 0xd08000, "M5": 0x00a000, "M6": 0xc00000}
-    for index in layout.layer_indexes():
+    if window:
+        styles = {"CELLS": 0x909090, "OUTLINE": 0x606060, "M1": 0xa8b8e8, "M2": 0xa8d8d8, "M3": 0xc8d8a0,
+                  "M4": 0xe8c898, "M5": 0xa8d8a8, "M6": 0xd8b0d8, "M7": 0xc8b8a8, "MARK": 0xe00000}
+    for index in sorted(layout.layer_indexes(), key=lambda index: layout.get_info(index).name == "MARK"):
         info = layout.get_info(index)
         name = info.name.split(".")[0]
-        if name not in styles or info.name.endswith(".LABEL"):
+        if name not in styles or info.name.endswith(".LABEL") or (name == "MARK" and not window):
             continue
         node = pya.LayerPropertiesNode()
         node.source = f"{info.layer}/{info.datatype}@1"
         node.fill_color = styles[name]
         node.frame_color = styles[name]
-        node.dither_pattern = 1 if name in ("OUTLINE", "CELLS") else 0
+        node.dither_pattern = 1 if name in ("OUTLINE", "CELLS") or (window and name != "MARK") else 0
         view.insert_layer(view.end_layers(), node)
 else:
     # Units in legend order, with their colours
@@ -234,6 +267,9 @@ else:
         view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
-view.zoom_fit()
+if window:
+    view.zoom_box(window)
+else:
+    view.zoom_fit()
 view.save_image(image, width, height)
 print("picture: done")

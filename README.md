@@ -115,8 +115,8 @@ change names, in its commit, the report, review finding or failing test that cal
 ## Tools
 
 You need the tools of the `chip` machine on your path: Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog 13, KLayout, `jq`, Python 3, ImageMagick (for `make pictures`
-only), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+Verilator 5, Icarus Verilog 13, KLayout, `jq`, Python 3, ImageMagick and the DejaVu
+fonts (for `make pictures` only), and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 Sign-off is the installed `signoff` command, configured in `signoff/` for each level. Only
 its `SIGNOFF PASS` counts as signed off.
 
