@@ -36,6 +36,18 @@ south edge. A comparison of the NETS sections of the two final DEFs found 64,912
 each, and the wiring of 3 changed: ``_43943_`` (the reset wait), ``net8002`` (the gate's
 output) and ``net7707``.
 
+.. image:: pictures/xeng_top_eco_site.png
+   :alt: The ECO's site, 16 x 5 um at the south edge from x = 72 um: on the left release 1.1's
+         inverter _74857_ with its input and output nets, on the right the NAND gate in its
+         place with the same nets and the new hresetn branch arriving from the east
+
+The site at the south edge, release 1.1's final database on the left and run top-f1's on the
+right (``make eco-site-picture``, from the two final DEFs of the working build; window
+x = 72 to 88 um, y = 0 to 5 um). The cell and the nets that changed are red: the NAND gate
+(0.324 um) is twice as wide as the inverter (0.162 um) and ends where it ended, over the
+filler sites to its west; ``_43943_`` and ``net8002`` are routed again to its pins, and
+``net7707`` enters from the east along the lowest rows.
+
 The ECO was made again from a fresh clone of commit 0299050 in a build folder of its own,
 holding copies of release 1.1's platform, tile and top, at ``NUM_THREADS=8`` (441 s). Its
 reference netlist, edited, routed and final databases, DEF and netlist are identical, byte
