@@ -11,7 +11,11 @@ Each figure on this page names the run that measured it. Runs tile-r8 and top-r6
 two levels as built for release 1.1 (commit ee37f5c) from a fresh clone, and both give
 SIGNOFF PASS. Release 1.2 is release 1.1's top with the functional ECO of the
 specification's section Functional ECO (run top-f1), which changes one gate and three nets
-and leaves every other figure on this page as it was, unless a row names run top-f1. Run top-r6 is the same database, byte for byte, as run top-e11 of the working
+and leaves every other figure on this page as it was, unless a row names run top-f1.
+Release 1.2 (commit 5e85b9f) was built from a fresh clone as runs tile-r9, top-r7 and
+top-f3, with SIGNOFF PASS for the tile and the ECO'd top; its top databases before and after
+the ECO are those of runs top-r6 and top-f1, byte for byte, and its tile's final DEF and views
+those of run tile-r8, so figures that name those runs hold for release 1.2 too. Run top-r6 is the same database, byte for byte, as run top-e11 of the working
 build, and runs tile-r5 to tile-r7 built the same tile before, so figures that name those
 runs hold for release 1.1 too. Runs top-r2 to top-r5 are earlier layouts of the top, whose
 figures are given only where they were not measured again. Times are at SS (0.63 V, 100 C)

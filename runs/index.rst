@@ -539,6 +539,40 @@ Area is the standard-cell area in um2, macros aside.
      - 62,701 without fill
      - 8,348
 
+   * - tile-r9
+     - 5e85b9f
+     - tile
+     - release 1.2 from a fresh clone, eight threads; final DEF, netlist and views identical to tile-r8's; whole sign-off: SIGNOFF PASS, 29 passed, with --release too
+     - +22.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 23,133 without fill
+     - 2,910
+   * - top-r7
+     - 5e85b9f
+     - top
+     - release 1.1's top built again in release 1.2's fresh clone: routed, both ECO and final databases identical to top-r6's; not signed off on its own, as the start of the functional ECO
+     - +11.2 (top-r6's sign-off, same database)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,701 without fill
+     - 8,348
+   * - top-f3
+     - 5e85b9f
+     - top
+     - release 1.2's functional ECO on top-r7's final database, fresh clone (make signoff, 4 h 9 min); edited and final databases identical to top-f1's; whole sign-off: SIGNOFF PASS xeng_top_eco, 33 passed, with --release too; flat timing and every project check pass
+     - +11.2 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,701 without fill
+     - 8,348
+
 Records
 -------
 
@@ -556,6 +590,7 @@ Records
    release_1_0
    release_1_1
    top_functional_eco
+   release_1_2
 
 RTL freeze
 ----------

@@ -11,16 +11,15 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: release 1.1 signed off. Release 1.2 passes `make signoff` in the working build and is not yet signed off from a fresh clone.**
-Release 1.1 (commit ee37f5c) was built once by `make signoff` from a fresh clone, with an
-empty build folder and `HOME` and eight threads, and gave SIGNOFF PASS at both levels, with
-`--release` too; flat timing over the hierarchy and every project check passed. Its RTL
-holds one known fault: `ahb_hreadyout` can stay low for up to seven `hclk` cycles in reset
-after some power-up states (design review P11). Release 1.2 fixes it by a functional ECO
-on release 1.1's final top database (one gate, three nets), described below; it has not yet
-been built and signed off from a fresh clone. `signoff/pending` is empty.
+**Status: release 1.2 signed off.**
+Release 1.2 (commit 5e85b9f) was built once by `make signoff` from a fresh clone, with an
+empty build folder and `HOME` and eight threads, and gave SIGNOFF PASS for the tile and for
+the ECO'd top, with `--release` too; flat timing over the hierarchy and every project check
+passed on the ECO'd top. It is release 1.1's tile and top with one functional ECO on the
+top's final database (one gate, three nets) that fixes design review P11. `signoff/pending`
+is empty. Three review findings are open with their next steps: P12, P13 and E3.
 
-## Release 1.2 (in preparation)
+## Release 1.2
 
 Release 1.2 is release 1.1's tile and top with the functional ECO of the specification's
 section Functional ECO. The release's RTL, constraints and flow are those of release 1.1,
@@ -31,18 +30,22 @@ project check on the ECO'd top; `make handoff` gathers the ECO'd top's views wit
 
 | | |
 |---|---|
-| ECO layout | run top-f1, working build, commit 0299050: `eco_hreadyout_nand` (NAND2x1) in place of the inverter `_74857_`; 1 cell added, 1 removed, 0 moved, 3 nets rerouted, every other net's wiring the release's; made again from a fresh clone, byte-identical |
-| `make signoff` | run top-f2, working build, commit d9cccec: `signoff: every level and check passed` (tile SIGNOFF PASS, 29 passed; ECO'd top SIGNOFF PASS, 33 passed; flat timing, check-floorplan, check-withdrawn, check-vt, scan-shift, idle-power, reset-x-eco, latency-eco) |
-| `--release` | `signoff run signoff/xeng_top_eco.toml --release` in the same working build: SIGNOFF PASS xeng_top_eco, 33 passed |
-| New path | `hresetn` to `ahb_hreadyout`: 113.4 ps inside the block against 300 ps, slack +186.5 ps at SS in `func` (top-f1) |
+| Commit | 5e85b9f |
+| Built | 2026-12-27 14:13 to 18:48 (4 h 34 min, the `--release` runs included), fresh clone, empty build folder and `HOME`, `NUM_THREADS=8`, runs tile-r9, top-r7 (release 1.1's top, built again) and top-f3 (the ECO) |
+| `make signoff` | passes in 4 h 9 min: `signoff: every level and check passed` (hand-off views, tile SIGNOFF PASS with 29 checks passed, ECO'd top SIGNOFF PASS with 33 passed, flat timing, check-floorplan, check-withdrawn, check-vt, scan-shift, idle-power, reset-x-eco, latency-eco) |
+| `make handoff` | passes, within `make signoff` and again after it: 22 views of the tile and the ECO'd top with a checked manifest (1,252,123,736 bytes), withdrawn-macro check passed on the folder |
+| `signoff run signoff/xeng_tile.toml --release` | SIGNOFF PASS xeng_tile: 29 passed |
+| `signoff run signoff/xeng_top_eco.toml --release` | SIGNOFF PASS xeng_top_eco: 33 passed |
+| ECO | run top-f3: `eco_hreadyout_nand` (NAND2x1) in place of the inverter `_74857_`; 1 cell added, 1 removed, 0 moved, 3 nets rerouted, against goals of at most 4, 4, 0 and 12, and 0 resized; every other net's wiring the release's |
+| New path | `hresetn` to `ahb_hreadyout`: 113.4 ps inside the block against a budget of 300 ps, slack +186.5 ps at SS in `func` (run top-f1, the same database) |
 | Closed | P11: the bench's `resets` runs and the four-state cases from the P11 state fail on release 1.1's RTL and pass on the ECO's RTL and final netlist |
-| Open | P12 (egress fan-out margin), P13 (scan chain balance), E3 (a write in flight when `hresetn` falls takes effect); `make signoff`, `make handoff` and both `--release` runs from a fresh clone of a release 1.2 commit |
+| Open | P12 (egress fan-out margin), P13 (scan chain balance), E3 (a write in flight when `hresetn` falls takes effect), each with its next step in the design review |
 
-The ECO's figures, from run top-f1 and the working build's `make signoff` (run top-f2),
-are in `runs/top_functional_eco.rst`. Every sign-off figure of the top in run top-f2 equals
-release 1.1's in the targets table below (setup +11.2 ps, hold +7.6 ps, slews, skews, drop,
-power, cells, coverage and mutants), as do flat timing (FF `func` setup +177.6 ps against
-+177.5 ps), idle power and the SLVT share.
+The top's databases in this run, before and after the ECO, are identical, byte for byte,
+to release 1.1's and to run top-f1's in the working build. The release record, with every
+verdict, time and figure, is `runs/release_1_2.rst`; the ECO itself, with its timing
+before and after and the picture of its site, is `runs/top_functional_eco.rst`. The
+hand-off folder of this release is what `make handoff` builds from its commit.
 
 ## Release 1.1
 
@@ -68,32 +71,32 @@ Runs are listed in `runs/index.rst`; a figure without a run name comes from the 
 
 | Target | Limit | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r8 `signoff` slack | met |
-| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +11.2 ps at SS in `func` (`eg_tdata[7]`); every mode and corner met | top-r6 `signoff` slack | met |
-| Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r8 `signoff` slack | met |
-| Hold at SS and FF, top | >= 0 | +7.6 ps at FF; removal met in `shift` | top-r6 `signoff` slack | met |
-| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r8 and top-r6 | met |
-| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,233 cells) | `make check-vt` on tile-r8 and top-r6 | met |
-| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included | `make flat-timing` on tile-r8 and top-r6 | met |
-| Flat timing over the hierarchy | every slack >= 0 | setup +11.2 ps at SS in `func`; hold +5.6 ps at FF; every `shift` path met | `make flat-timing` on tile-r8 and top-r6 | met |
-| Idle standard-cell power | at most 15% of full load | 9.05% (5.885 of 65.036 mW) | `make idle-power` on tile-r8 and top-r6, extracted | met |
-| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency` at ee37f5c (release 1.1) | met |
-| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency` at ee37f5c (release 1.1) | met |
-| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r8 `signoff` ir | met |
-| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-r6 `signoff` ir | met |
-| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on top-r6 | met |
-| Throughput | 64 complex MACs a cycle | 64.000 | `signoff` bench `test=workload` at ee37f5c (release 1.1) | met |
-| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r8 `signoff` size | met |
-| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | 49,858 synthesized; 47,311 placed and routed, buffers and ties aside | top-r6 `signoff` size | met |
-| No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at ee37f5c (release 1.1) | met |
-| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r8 and top-r6 | met |
-| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r8 and top-r6 | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r8 and top-r6 | met |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level; the top-e8 netlist failed 12 from seed 1 on `ahb_hreadyout` in reset, an RTL fault (design review P11) that the other netlists' starts do not reach | tile-r8 and top-r6 `signoff` gatesim | met, with the RTL fault open |
-| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-r6 `signoff` | met |
-| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-r6 `signoff` electrical and clocks | met |
-| Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-r6 `signoff` clocks | met |
-| Sign-off | SIGNOFF PASS at every level, from a fresh clone | tile: SIGNOFF PASS (29 checks passed); top: SIGNOFF PASS (31 checks passed); both with `--release` too; `make signoff` passes | tile-r8 and top-r6, fresh clone of ee37f5c | met |
+| Core clock at SS, tile | 1.0 GHz, setup slack >= 0 | +22.1 ps, extracted, every mode and corner | tile-r9 `signoff` slack | met |
+| Core clock at SS, top | 1.0 GHz, setup slack >= 0 | +11.2 ps at SS in `func` (`eg_tdata[7]`); every mode and corner met | top-f3 `signoff` slack | met |
+| Hold at SS and FF, tile | >= 0 | +5.6 ps at FF, extracted | tile-r9 `signoff` slack | met |
+| Hold at SS and FF, top | >= 0 | +7.6 ps at FF; removal met in `shift` | top-f3 `signoff` slack | met |
+| Uncertainty | setup 30 ps core, 100 ps fabric; hold 8 ps | in both levels' SDC | `signoff` sdc, tile-r9 and top-f3 | met |
+| SLVT share | at most 32% of cells | 0.41% over the hierarchy (629 of 155,233 cells) | `make check-vt` on tile-r9 and top-f3 | met |
+| Clock insertion and skew over the hierarchy | 595 ps, 100 ps | insertion 487.3 ps; skew 77.2 ps at SS (63.7 ps at FF), memory clock pins included | `make flat-timing LEVEL=xeng_top_eco` on tile-r9 and top-f3 | met |
+| Flat timing over the hierarchy | every slack >= 0 | setup +11.2 ps at SS in `func`; hold +5.6 ps at FF; every `shift` path met | `make flat-timing LEVEL=xeng_top_eco` on tile-r9 and top-f3 | met |
+| Idle standard-cell power | at most 15% of full load | 9.05% (5.885 of 65.036 mW) | `make idle-power` on tile-r9 and top-f3, extracted | met |
+| Level-1 update latency | 5 cycles | 4 cycles, every slot | `make latency-eco` at 5e85b9f (release 1.2) | met |
+| Fold latency | 9 cycles | 6 cycles, every fold beat | `make latency-eco` at 5e85b9f (release 1.2) | met |
+| Static IR drop, tile | 0.5% per rail | 0.41% (2.86 mV) | tile-r9 `signoff` ir | met |
+| Static IR drop, top | 2.5% per rail | VSS 2.17% (15.2 mV), VDD 1.81% (12.7 mV) | top-f3 `signoff` ir | met |
+| Channels between tiles | at most 12 um | 10.368 um | `make check-floorplan LEVEL=xeng_top` on the database of top-f3 | met |
+| Throughput | 64 complex MACs a cycle | 64.000 | top-f3 `signoff` bench `test=workload` | met |
+| Cells, tile | 48,000 ceiling (24,000 planned), 72,000 sign-off bar | 20,009 synthesized; 23,133 placed and routed | tile-r9 `signoff` size | met |
+| Cells, top's own | 98,000 ceiling (49,000 planned, as corrected at the first synthesis), 147,000 sign-off bar | the layout is release 1.1's synthesis of 49,858 cells with one gate changed; the ECO's reference netlist, which the size check reads, has 50,052, or 47,455 buffers and ties aside | top-f3 `signoff` size | met |
+| No 256x128 instance | none | none in sources, netlists, DEF, GDS or the hand-off folder | `make check-withdrawn` and `make handoff` at 5e85b9f (release 1.2) | met |
+| Scan shift | every chain | 21 of 21 chains | `make scan-shift` on the routed netlists of tile-r9 and top-f3 | met |
+| Coverage | 90% of lines and branches | tile 100% lines, 99.1% branches; top 100% lines, 99.7% branches | `signoff` coverage, tile-r9 and top-f3 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%; top 93.3% and 95% | `signoff` mutants, tile-r9 and top-f3 | met |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | 24 of 24 runs at each level; the ECO'd top's final netlist also passes the four-state cases from the P11 power-up state, which release 1.1's netlists fail | tile-r9 and top-f3 `signoff` gatesim; `make reset-x-eco` | met |
+| Layout checks, top | DRC and LVS clean | router 0 markers; sign-off routing, DRC and LVS pass | top-f3 `signoff` | met |
+| Slew, top | 320 ps on data, 60 ps on clocks at TT | data: 0 pins over, worst 319.1 ps at SS; clocks 43.9 ps at TT | top-f3 `signoff` electrical and clocks | met |
+| Port-register skew, top | 50 ps | 26.2 ps at SS, 29.7 ps at FF | top-f3 `signoff` clocks | met |
+| Sign-off | SIGNOFF PASS at every level, from a fresh clone | tile: SIGNOFF PASS (29 checks passed); ECO'd top: SIGNOFF PASS (33 checks passed); both with `--release` too; `make signoff` passes | tile-r9 and top-f3, fresh clone of 5e85b9f | met |
 
 ## RTL freeze
 
