@@ -181,6 +181,16 @@ The new path from ``hresetn`` to ``ahb_hreadyout`` is in the same database as ru
 so its figures are those of ``runs/top_functional_eco.rst``: 113.4 ps inside the block
 against a budget of 300 ps, slack +186.5 ps at SS and +236.0 ps at FF in ``func``.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME``, in fresh clones outside the working tree, passed twice:
+on commit bd3fa57 (exit status 0, 1,380 s, beside the release build) and on the release's
+record commit 7362ad3 (exit status 0, 669 s, alone). In both, the sign-off command's lock
+check reported ``N/A lock``, since those clones have no locked limits beside their folder,
+and compared nothing; in the release build above, each sign-off run passed it (2 of 2 items at the tile, 1 of 1
+at the ECO'd top).
+
 Open items
 ----------
 

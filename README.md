@@ -160,7 +160,10 @@ latency test, the four-state reset simulation, the sign-off command's lock, desi
 coverage and mutant checks at both levels, the tile's flow through placement with its constraint,
 layout, chain and floorplan checks and their fault cases, and `signoff run --early` at both
 levels, and for the ECO'd top the same sign-off groups, its early run and the four-state
-cases' fault case. `make signoff` rebuilds both levels from the checkout to GDS with the
+cases' fault case. The lock check compares the configurations' limits with the locked
+limits that the sign-off command looks for in a fixed place beside the checkout's folder;
+in a checkout with none there, it reports `N/A lock` and compares nothing (as in the CI
+runs of `runs/release_1_2.rst`), while the release's sign-off runs passed it. `make signoff` rebuilds both levels from the checkout to GDS with the
 top's functional ECO, runs the sign-off command on the tile and on the ECO'd top and the
 project's own checks on the ECO'd top, and fails if any of them fails; a level counts only
 with the verdict SIGNOFF PASS in its report (`flow/scripts/signoff_verdict.sh`), since the
