@@ -254,13 +254,14 @@ the benches written for that ECO.
        ``!reset_wait || !hresetn``, one NAND gate on the released database in place of the
        inverter that drove the port's buffer. The synchronized reset cannot serve, since it
        rises four edges after ``hresetn``, too late to hold a transfer made in the first
-       cycle after reset. Release 1.1's RTL keeps the fault.
+       cycle after reset. Release 1.1's RTL keeps the fault. From release 2.0 the change
+       is in the RTL and the constraints, with no ECO.
      - The bench's check of ``ahb_hreadyout`` in every ``hclk`` cycle from time zero, with a
        transfer captured in each fabric reset (both ``resets`` runs fail on release 1.1's RTL
        and pass on the ECO's); the four-state reset simulation's cases ``ahb_ready`` and
        ``ahb_ready_reset_asserted`` from the P11 state, which fail on release 1.1's RTL and
        netlists and pass on the ECO's RTL and final netlist; ``signoff`` gatesim and the
-       fault ``hreadyout_not_forced`` of the ECO's sign-off
+       fault ``hreadyout_not_forced``; ``make reset-x`` and ``make reset-x-selftest``
    * - P12
      - The top's setup margin, +11.2 ps at ``eg_tdata[7]`` in release 1.1, rests on useful
        skew that the second timing ECO round gave two egress port registers. The 64-bit
@@ -287,7 +288,7 @@ the benches written for that ECO.
      - The bench checks ``ahb_hreadyout`` and ``ahb_hresp`` in both halves of every ``hclk``
        cycle from time zero. The four-state reset simulation deposits the P11 state, also with
        the synchronizer's outputs asserted.
-     - Bench ``resets`` runs; ``make reset-x-eco`` and ``make reset-x-eco-selftest``
+     - Bench ``resets`` runs; ``make reset-x`` and ``make reset-x-selftest``
    * - E2
      - A transfer started while ``hresetn`` is low completes with OKAY either way, but a write
        sampled at the last reset edge is held and applied after the rise, and one sampled an
@@ -346,5 +347,5 @@ the benches written for that ECO.
      - The ECO's copy of that bench samples the read data half a cycle before the data phase
        ends. In Icarus the old read was not blind: with ``CFG_ERR`` left without a reset, both
        copies fail on an unknown ``STATUS``.
-     - ``make reset-x-eco``; the same run with ``CFG_ERR`` left without a reset, on both copies
+     - ``make reset-x``; the same run with ``CFG_ERR`` left without a reset, on both copies
        of the bench

@@ -7,7 +7,9 @@ west edge, visibilities leave on the east edge, and the AHB-Lite port, clocks, r
 test pins are on the south edge. What the ports and registers do is given in *Interface*,
 and the plan of the block in the *Canastero-XENG specification*.
 
-Each figure on this page names the run that measured it. Runs tile-r8 and top-r6 are the
+Each figure on this page names the run that measured it, and they are figures of release
+1.2 and earlier until the top is built again for release 2.0. From release 2.0 the fix of
+P11 is in the RTL, and ``make`` builds no functional ECO. Runs tile-r8 and top-r6 are the
 two levels as built for release 1.1 (commit ee37f5c) from a fresh clone, and both give
 SIGNOFF PASS. Release 1.2 is release 1.1's top with the functional ECO of the
 specification's section Functional ECO (run top-f1), which changes one gate and three nets
@@ -29,9 +31,8 @@ unless a row says otherwise.
 Views
 -----
 
-``make handoff`` builds both levels from the checkout to GDS, makes the top's functional ECO
-on the released top, and gathers the views of the tile and of the ECO'd top in
-``build/handoff/``. The top's views keep the name ``xeng_top``. A manifest in that folder lists every file with its level,
+``make handoff`` builds both levels from the checkout to GDS and gathers the views of the
+tile and of the top in ``build/handoff/``. A manifest in that folder lists every file with its level,
 its corner or mode, its size and its checksum. Each view is made as follows:
 
 .. list-table::

@@ -303,9 +303,10 @@ The longest path, from ``rst_n`` to a flop behind a tile's root gate, takes 7 cy
 the minimum length of 16 cycles covers it with the gate latches and the handshake flops.
 The AHB address-phase flops have no reset and load in every cycle of ``ahb_hready``, so that
 a transfer in the first cycle after ``hresetn`` rises is captured. The data phase waits
-until the registers leave reset. From release 1.2 the wait is overridden while the
-``hresetn`` port itself is low, so that ``ahb_hreadyout`` is high in every cycle of the reset
-whatever the address-phase flops and the wait counter powered up with (see Functional ECO).
+until the registers leave reset. The wait is overridden while the ``hresetn`` port itself
+is low, so that ``ahb_hreadyout`` is high in every cycle of the reset whatever the
+address-phase flops and the wait counter powered up with. The path from ``hresetn`` to
+``ahb_hreadyout`` passes one gate and is timed as an AHB input.
 
 Modes
 -----
@@ -447,64 +448,12 @@ finishing starts from this round's database. The tile needs no ECO.
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.
 
-Functional ECO
---------------
+Release 1.2
+-----------
 
-Release 1.2 is release 1.1's top with one functional change, made on its final database:
-``ahb_hreadyout`` is forced high while ``hresetn`` is low (finding P11 of the design review).
-The tile is not touched. The release's RTL, constraints and flow scripts stay as they are, so
-``make`` still builds release 1.1's top, and ``eco/`` holds the change as patches:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Patch
-     - Change
-   * - ``ahb_hreadyout_reset.patch``
-     - ``ahb_regs`` gains the ``hresetn`` port, and ``ahb_hreadyout`` becomes
-       ``!reset_wait || !hresetn``
-   * - ``hresetn_ready_path.patch``
-     - In ``func``, ``hresetn`` gets the AHB input delay, so that the new path to
-       ``ahb_hreadyout`` is timed as an AHB path, and keeps only the removal exception at its
-       synchronizer's first flops
-   * - ``bench_reset_checks.patch``
-     - The bench's reset checks at every port and its transfers across ``hresetn``, and the
-       four-state simulation's cases from the P11 state
-
-``make eco-source`` copies ``rtl``, ``tb``, ``constraints``, ``designs`` and the reset, latency
-and scan tests to ``build/xeng_top_eco/src``, applies the patches there and points the copy's
-design file at the copy. The ECO is the level ``xeng_top_eco``, whose settings are the top's
-with the copy's design and constraints and the released top's final database as its start.
-Its stages, each restarted by ``make`` when the content of its inputs changes, are:
-
-#. Synthesis of the copy by the top's own script, which gives the reference netlist for
-   equivalence. It is not placed.
-#. The edits (``8_functional_eco.tcl`` with the level's ``edits.tcl``). The script follows
-   ``ahb_hreadyout`` back to the inverter that drives the port's output buffer and puts a
-   ``NAND2x1`` of the reset wait and the buffered ``hresetn`` in its place. The gate goes
-   on the free or filled sites nearest the inverter, and only the fillers under it are
-   removed, so that no cell of the released database moves and nothing is legalized. The
-   wires of the three nets whose pins changed are taken off.
-#. The hold (``eco_hold_wires.py``). The detailed router routes again every regular net in
-   each window that it visits, so each routed net is copied into fixed special wiring and
-   marked special, and its route guides are dropped. This takes a Python session, since the
-   wire's shapes can be read there.
-#. The route (``8_functional_eco_route.tcl``). The held nets' own wires are detached, the
-   released route's pin access is cleared (a mix of old and new access points crashed the
-   router), and the unrouted nets are routed globally and in detail with the tiles' bands of
-   the timing ECO. The held nets then lose their special copies and get their wires back,
-   and the gap that the change left is filled.
-#. Finishing and the GDS, by the top's own scripts: the final database, DEF, netlist,
-   parasitics and timing summary.
-
-Run top-f1 added the gate and one filler, removed the inverter and two fillers, and routed
-three nets again. Every other net's wiring in the final DEF is the released one. The ECO's
-sign-off configuration, ``signoff/xeng_top_eco.toml``, includes the same limits and bump file
-as the top's, compares the result with the released database under ``[frozen]`` (placement,
-clock tree, ports, pins, pin order and outline), and bounds the size of the change with goals
-of its own. ``make signoff`` builds the released top, the ECO on it, and signs off the tile
-and the ECO'd top. The project's checks (flat timing, scan shift, idle power, the four-state
-reset simulation, latency, threshold flavours, floorplan, withdrawn macro) run on the ECO'd
-top.
-
+Release 1.2 (commit 5e85b9f) carried the fix of design review P11 as a functional ECO on
+release 1.1's final database: one ``NAND2x1`` in place of the inverter at ``ahb_hreadyout``
+and three nets routed again, with the RTL, constraint and bench changes kept as patches
+beside the released sources. From release 2.0 the change is part of the RTL and the
+constraints, and the ECO stage, its patches and its sign-off configuration are gone.
+Release 1.2's databases are rebuilt from its own commit, as the README says.

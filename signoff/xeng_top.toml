@@ -25,6 +25,14 @@ output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# The fabric reset is released on an hclk edge, with the AHB-Lite port's input budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 # Clocks, resets and the test pins: the same drive as every other port
 [[timing.port]]
 name = "*"
@@ -72,12 +80,15 @@ to = ["u_core_reset.sync_q"]
 modes = ["func"]
 reason = "the core reset is released through its reset synchronizer"
 
+# The fabric reset's other load is the gate that forces ahb_hreadyout high while it is low. That path ends at
+# a port, where the crossings search lists nothing, and the constraints time it as an AHB path from hresetn,
+# which AHB-Lite releases on an hclk edge.
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.sync_q"]
 modes = ["func"]
-reason = "the fabric reset is released through its reset synchronizer"
+reason = "the fabric reset is released through its reset synchronizer; its path to ahb_hreadyout through one gate ends at a port and is timed as an AHB path"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -102,3 +113,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+# The ready forced high in reset taken out: the bench's reset checks must catch it
+[[fault]]
+name = "hreadyout_not_forced"
+build = "sed -i 's/ahb_hreadyout = !reset_wait || !hresetn;/ahb_hreadyout = !reset_wait;/' rtl/top/ahb_regs.sv"
+fails = "bench"

@@ -129,6 +129,7 @@ module xeng_tb;
 
   // Fabric reset record
   longint fabric_rise_hcycle = -1000;
+  longint fabric_rise_cycle = -1000;
   longint running_trust_from = 0;
 
   // Sample stream
@@ -183,6 +184,7 @@ module xeng_tb;
   int ready_free_percent = 0;
   int ready_burst_left = 0;
   bit ready_level = 1;
+  bit ready_hold_low = 0;
   longint ready_duty_until = 0;
   bit valid_forbidden = 0;
   bit prev_valid = 0;
@@ -204,7 +206,18 @@ module xeng_tb;
   bit hready_edge = 1;
   logic [31:0] hrdata_edge = '0;
   logic hresp_edge = 0;
+  logic hresetn_edge = 1'b0;
   realtime hclk_fall_time = 0.0;
+
+  // Write put on the bus while hresetn is low
+  bit capture_write = 0;
+  bit capture_held = 0;
+  logic [11:0] capture_addr = '0;
+  logic [31:0] capture_data = '0;
+  bit capture_pending = 0;
+  longint capture_address_hcycle = 0;
+  longint capture_done_hcycle = -1;
+  bit capture_done_in_reset = 0;
 
   // Reporting
   function automatic void bench_error(string message);
@@ -244,10 +257,16 @@ module xeng_tb;
     end
   end
 
+  // Note the time of each fall of hclk before making it, so that a process woken by the fall already
+  // sees it. The AHB master relies on this to drive the first cycle after a reset.
   initial begin
     #(hclk_phase_ns);
     forever begin
-      #(hclk_period_ns / 2.0) hclk = ~hclk;
+      #(hclk_period_ns / 2.0);
+      if (hclk) begin
+        hclk_fall_time = $realtime;
+      end
+      hclk = ~hclk;
     end
   end
 
@@ -276,6 +295,7 @@ module xeng_tb;
     hready_edge <= ahb_hreadyout;
     hrdata_edge <= ahb_hrdata;
     hresp_edge <= ahb_hresp;
+    hresetn_edge <= hresetn;
   end
 
   // Watchdog
@@ -289,15 +309,25 @@ module xeng_tb;
     end
   end
 
-  // AHB response
+  // AHB response and ready, from time zero (Interface, Registers and Resets)
+  function automatic void check_ahb_outputs(logic reset_n, logic ready, logic response, string half);
+    if (reset_n !== 1'b1 && ready !== 1'b1) begin
+      bench_error($sformatf("ahb_hreadyout low while hresetn is low, hclk cycle %0d, %s half", hcycle, half));
+    end
+    if (response !== 1'b0) begin
+      bench_error($sformatf("ahb_hresp is not OKAY, hclk cycle %0d, %s half", hcycle, half));
+    end
+  endfunction
+
+  // Check the low half as sampled at the rising edge, which also covers the time before the first edge
   always @(negedge hclk) begin
-    hclk_fall_time = $realtime;
-    if (hresetn && hcycle > 4 && hresp_edge !== 1'b0) begin
-      bench_error("ahb_hresp is not OKAY");
-    end
-    if (!hresetn && hcycle > 4 && ahb_hreadyout !== 1'b1) begin
-      bench_error("ahb_hreadyout low during hresetn");
-    end
+    check_ahb_outputs(hresetn_edge, hready_edge, hresp_edge, "low");
+  end
+
+  // Check the high half a quarter period after the rising edge, clear of every input change
+  always @(posedge hclk) begin
+    #(hclk_period_ns / 4.0);
+    check_ahb_outputs(hresetn, ahb_hreadyout, ahb_hresp, "high");
   end
 
   // Give RUNNING as the fabric should read it at cycle c
@@ -498,6 +528,9 @@ module xeng_tb;
 
   // Choose eg_tready for the next edge
   function automatic bit next_ready();
+    if (ready_hold_low) begin
+      return 0;
+    end
     if (ready_mode == READY_ALWAYS) begin
       return 1;
     end
@@ -524,12 +557,16 @@ module xeng_tb;
       drop_pending = 0;
     end
 
+    // Expect eg_tvalid low from 4 cycles after rst_n falls, power-up included, until the core can take
+    // words again, since no new data can be ready before then
+    if ((!rst_n || cycle <= rst_rise_cycle + IGNORED_AFTER_RESET) && cycle >= rst_fall_cycle + 4
+        && eg_tvalid !== 1'b0) begin
+      bench_error($sformatf("eg_tvalid high %0d cycles after rst_n fell", cycle - rst_fall_cycle));
+    end
+
     // Check the output rules once reset has acted
     after_reset = cycle >= 5;
     if (after_reset) begin
-      if (!rst_n && cycle >= rst_fall_cycle + 4 && eg_tvalid) begin
-        bench_error("eg_tvalid high during core reset");
-      end
       if (valid_forbidden && eg_tvalid) begin
         bench_error("eg_tvalid rises while the core is disabled");
       end
@@ -624,11 +661,6 @@ module xeng_tb;
 
   // Apply a completed transfer to the register model
   function automatic void complete_transfer(int n);
-    register_model previous;
-    register_model if_idle;
-    register_model if_running;
-    int running;
-    logic [11:0] word_addr;
     seq_done[n] = cycle;
     seq_done_hcycle[n] = hcycle;
     seq_rdata[n] = hrdata_edge;
@@ -636,20 +668,51 @@ module xeng_tb;
       check_read(n);
       return;
     end
-    word_addr = {seq_addr[n][11:2], 2'b00};
+
+    // A write in its data phase when hresetn falls completes before the registers enter reset, so only its
+    // sticky-bit clears outlast the reset (Interface, Resets)
+    apply_write(seq_addr[n], seq_wdata[n], hresetn_edge === 1'b1);
+  endfunction
+
+  // Apply a write that has taken effect, to the registers too if they are out of reset
+  function automatic void apply_write(logic [11:0] addr, logic [31:0] data, bit registers);
+    logic [11:0] word_addr;
+    word_addr = {addr[11:2], 2'b00};
+    if (registers) begin
+      update_registers(word_addr, data);
+    end
+
+    // Follow the sticky-bit clears
+    if (word_addr == ADDR_STATUS && data[STATUS_FRAME_ERR]) begin
+      frame_clear_cycle = cycle;
+      if (frame_expect != 0 || frame_valid_from > cycle) begin
+        frame_expect = 0;
+        frame_valid_from = cycle + (HANDSHAKE_HCLK + 2) * hclk_ratio;
+      end
+    end
+    if (word_addr == ADDR_STATUS && data[STATUS_LATE] && late_expect != UNKNOWN) begin
+      late_expect = 0;
+    end
+  endfunction
+
+  function automatic void update_registers(logic [11:0] word_addr, logic [31:0] data);
+    register_model previous;
+    register_model if_idle;
+    register_model if_running;
+    int running;
     previous = regs.copy();
     running = running_expected(cycle);
     if (running == UNKNOWN && regs.depends_on_running(word_addr)) begin
       if_idle = regs.copy();
       if_running = regs.copy();
-      if_idle.write(word_addr, seq_wdata[n], 0);
-      if_running.write(word_addr, seq_wdata[n], 1);
+      if_idle.write(word_addr, data, 0);
+      if_running.write(word_addr, data, 1);
       if (!if_idle.same(if_running)) begin
         bench_error($sformatf("write to 0x%03h depends on RUNNING, which the bench cannot know here", word_addr));
       end
       running = 1;
     end
-    regs.write(word_addr, seq_wdata[n], running == 1);
+    regs.write(word_addr, data, running == 1);
 
     // Follow ENABLE
     if (previous.enable && !regs.enable) begin
@@ -669,18 +732,6 @@ module xeng_tb;
           start_ok_cycle = rst_rise_cycle + IGNORED_AFTER_RESET + 1;
         end
       end
-    end
-
-    // Follow the sticky-bit clears
-    if (word_addr == ADDR_STATUS && seq_wdata[n][STATUS_FRAME_ERR]) begin
-      frame_clear_cycle = cycle;
-      if (frame_expect != 0 || frame_valid_from > cycle) begin
-        frame_expect = 0;
-        frame_valid_from = cycle + (HANDSHAKE_HCLK + 2) * hclk_ratio;
-      end
-    end
-    if (word_addr == ADDR_STATUS && seq_wdata[n][STATUS_LATE] && late_expect != UNKNOWN) begin
-      late_expect = 0;
     end
   endfunction
 
@@ -977,29 +1028,108 @@ module xeng_tb;
     $display("[bench] cycle %0d: hresetn falls", cycle);
   endfunction
 
+  // Put a transfer on the bus for one cycle while hresetn is low, as a master that ignores reset would.
+  // The slave captures it, since ahb_hready must be high during reset. It is a read unless capture_write
+  // asks for a write, whose data is then held until the transfer completes.
+  task automatic capture_transfer();
+    logic [11:0] addr;
+    string kind;
+    addr = {10'(rng_bus.below(8)), 2'b00};
+    kind = "read";
+    if (capture_write) begin
+      addr = capture_addr;
+      kind = "write";
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = capture_write;
+    @(negedge hclk);
+    $display("[bench] cycle %0d: %s of 0x%03h put on the bus in hresetn, ahb_hready %0d", cycle, kind, addr,
+             hready_edge);
+    drive_bus_idle();
+    ahb_htrans = 2'b00;
+    if (capture_write) begin
+      ahb_hwdata = capture_data;
+      capture_address_hcycle = hcycle;
+      capture_done_hcycle = -1;
+      capture_pending = 1;
+    end
+  endtask
+
+  // Complete a captured write at the first later edge with ahb_hready high. Give it effect only if it was
+  // captured at the last edge at which hresetn is low and completes after the rise (Interface, Resets).
+  always @(negedge hclk) begin
+    if (capture_pending && hcycle > capture_address_hcycle) begin
+      if (hready_edge) begin
+        capture_pending = 0;
+        capture_done_hcycle = hcycle;
+        capture_done_in_reset = hresetn_edge !== 1'b1;
+        if (capture_held && !capture_done_in_reset) begin
+          apply_write(capture_addr, capture_data, 1);
+        end
+      end else if (hcycle > capture_address_hcycle + 64) begin
+        fail_now("captured write held with ahb_hreadyout low for 64 cycles");
+      end
+    end
+  end
+
+  // Hold hresetn for a number of falling edges of hclk, with a captured transfer in one of them if asked
+  task automatic hold_fabric_reset(int length, int capture_at);
+    for (int index = 0; index < length; index++) begin
+      if (index == capture_at) begin
+        capture_transfer();
+      end else begin
+        @(negedge hclk);
+      end
+    end
+    hresetn = 1'b1;
+    fabric_rise_hcycle = hcycle;
+    fabric_rise_cycle = cycle;
+  endtask
+
+  // Make an access in the first cycle after hresetn rises; it must complete within 6 hclk cycles
+  task automatic access_after_fabric_reset(bit write, logic [11:0] addr, logic [31:0] data);
+    logic [31:0] value;
+    if (write) begin
+      ahb_write(addr, data);
+    end else begin
+      ahb_read(addr, value);
+    end
+    if (seq_start_cycle != fabric_rise_cycle) begin
+      bench_error($sformatf("the access after hresetn started %0d cycles after the rise",
+                            seq_start_cycle - fabric_rise_cycle));
+    end
+    if (seq_done_hcycle[0] > fabric_rise_hcycle + 6) begin
+      bench_error($sformatf("access to 0x%03h after hresetn completes %0d hclk cycles after the rise", addr,
+                            seq_done_hcycle[0] - fabric_rise_hcycle));
+    end
+    $display("[bench] cycle %0d: access to 0x%03h after hresetn done %0d hclk cycles after the rise", cycle, addr,
+             seq_done_hcycle[0] - fabric_rise_hcycle);
+  endtask
+
   // Hold hresetn low, then start a write in the first cycle after it rises
-  task automatic fabric_reset(int length, bit write_after, logic [11:0] addr, logic [31:0] data);
+  task automatic fabric_reset(int length, bit write_after, logic [11:0] addr, logic [31:0] data,
+                              int capture_at = -1);
     @(negedge hclk);
     drive_bus_idle();
     ahb_htrans = 2'b00;
     hresetn = 1'b0;
     on_fabric_reset_fall();
-    repeat (length) begin
-      @(negedge hclk);
-    end
-    hresetn = 1'b1;
-    fabric_rise_hcycle = hcycle;
+    end_fabric_reset(length, write_after, addr, data, capture_at);
+  endtask
+
+  // Go on from a fall of hresetn
+  task automatic end_fabric_reset(int length, bit write_after, logic [11:0] addr, logic [31:0] data,
+                                  int capture_at);
+    hold_fabric_reset(length, capture_at);
     running_trust_from = cycle + 12 * hclk_ratio;
     count_last_l1 = -1;
     count_last_l3 = -1;
     count_hold = 2;
     $display("[bench] cycle %0d: hresetn rises", cycle);
     if (write_after) begin
-      ahb_write(addr, data);
-      if (seq_done_hcycle[0] > fabric_rise_hcycle + 6) begin
-        bench_error($sformatf("write after hresetn completes %0d hclk cycles after the rise",
-                              seq_done_hcycle[0] - fabric_rise_hcycle));
-      end
+      access_after_fabric_reset(1, addr, data);
       check_register(addr);
     end
   endtask
@@ -1152,6 +1282,88 @@ module xeng_tb;
     end
   endtask
 
+  // Start a STATUS write of the given bits and let hresetn fall in its data phase, early or late in the
+  // cycle. The write completes at the next edge, before the registers enter reset, so the written sticky
+  // bits clear in the core and the others keep their values (Interface, Resets).
+  task automatic status_clear_at_fabric_reset(logic [31:0] bits, bit late_fall);
+    real delay;
+    longint fall_hcycle;
+    bit address_taken;
+    logic [31:0] status_before;
+    logic [31:0] value;
+    logic [3:1] expected_sticky;
+    delay = (late_fall ? 2.25 : 0.25) + 0.5 * real'(rng_bus.below(4));
+    read_status(status_before);
+    hold_pass = 1;
+    seq_start_cycle = -1;
+    fork
+      ahb_write(ADDR_STATUS, bits);
+      begin
+        wait (seq_start_cycle >= 0);
+        @(posedge hclk);
+        #(delay);
+        address_taken = hready_edge;
+        hresetn = 1'b0;
+        fall_hcycle = hcycle;
+        on_fabric_reset_fall();
+        $display("[bench] cycle %0d: hresetn falls %.2f ns into the data phase of a STATUS write of %h", cycle,
+                 delay, bits);
+      end
+    join
+    if (!address_taken || seq_done_hcycle[0] != fall_hcycle + 1) begin
+      bench_error($sformatf("STATUS write in its data phase at the fall of hresetn completes %0d edges after it",
+                            seq_done_hcycle[0] - fall_hcycle));
+    end
+    end_fabric_reset(FABRIC_RESET_CYCLES, 0, ADDR_CTRL, 32'd0, -1);
+
+    // Read the sticky bits once the clear handshake and the synchronizers have settled
+    wait_idle(20000);
+    while (cycle < frame_valid_from || cycle < running_trust_from) begin
+      read_status(value);
+    end
+    read_status(value);
+    expected_sticky = status_before[3:1] & ~bits[3:1];
+    if (value[3:1] !== expected_sticky) begin
+      bench_error($sformatf("sticky bits read %b after a write of %b in its data phase at hresetn, expected %b",
+                            value[3:1], bits[3:1], expected_sticky));
+    end
+    $display("[bench] cycle %0d: sticky bits %b before, %b after the write of %b", cycle, status_before[3:1],
+             value[3:1], bits[3:1]);
+  endtask
+
+  // Put a write to L1_LEN on the bus in a fabric reset, with the core idle, and a write to L3_LEN in the
+  // first cycle after it. Only a write captured at the last edge at which hresetn is low is held, and it
+  // completes within the limit after the rise and takes effect. An earlier one ends in reset with no effect
+  // (Interface, Resets).
+  task automatic captured_write_in_fabric_reset(bit last_edge);
+    int length;
+    int capture_at;
+    logic [31:0] value;
+    length = FABRIC_RESET_CYCLES + rng_main.range(0, 3);
+    capture_at = last_edge ? length - 1 : rng_bus.range(0, length - 2);
+    capture_addr = ADDR_L1_LEN;
+    capture_data = 32'hA000 + 32'(rng_bus.below(4096));
+    capture_held = last_edge;
+    capture_write = 1;
+    fabric_reset(length, 1, ADDR_L3_LEN, 32'(rng_bus.range(2, 9)), capture_at);
+    capture_write = 0;
+    if (capture_pending) begin
+      bench_error("captured write still under way after the access that follows it");
+    end
+    if (last_edge && (capture_done_in_reset || capture_done_hcycle <= fabric_rise_hcycle
+                      || capture_done_hcycle > fabric_rise_hcycle + 6)) begin
+      bench_error($sformatf("write captured at the last edge in hresetn completes %0d hclk cycles after the rise",
+                            capture_done_hcycle - fabric_rise_hcycle));
+    end
+    if (!last_edge && !capture_done_in_reset) begin
+      bench_error($sformatf("write captured %0d edges before the rise of hresetn completes after it",
+                            length - capture_at));
+    end
+    ahb_read(ADDR_L1_LEN, value);
+    $display("[bench] cycle %0d: write of %h captured %0d edges before the rise, done %0d cycles after it, L1_LEN %h",
+             cycle, capture_data, length - capture_at, capture_done_hcycle - fabric_rise_hcycle, value);
+  endtask
+
   task automatic run_resets();
     longint point;
     longint count_before;
@@ -1160,6 +1372,7 @@ module xeng_tb;
     logic [31:0] value;
     int kind;
     int kind_offset;
+    int length;
     configure(5, 1, 1, 1);
     strict_mode = 1;
     stream_mode = STREAM_FULL;
@@ -1190,7 +1403,7 @@ module xeng_tb;
     read_counts(l1_count, l3_count);
     count_before = l1_count;
     hold_pass = 1;
-    fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'd1);
+    fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'd1, FABRIC_RESET_CYCLES - 1);
     wait_idle(20000);
     read_status(value);
     restore_running();
@@ -1203,7 +1416,7 @@ module xeng_tb;
     hold_pass = 1;
     fork
       core_reset(CORE_RESET_CYCLES, -1);
-      fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'h7);
+      fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'h7, rng_bus.range(0, FABRIC_RESET_CYCLES - 1));
     join
     enable_core();
     restart_stream(cycle + 1);
@@ -1221,23 +1434,47 @@ module xeng_tb;
         core_reset(CORE_RESET_CYCLES + rng_main.range(0, 8), IGNORED_AFTER_RESET - 1);
       end else if (kind == 1) begin
         hold_pass = 1;
-        fabric_reset(FABRIC_RESET_CYCLES + rng_main.range(0, 4), 1, ADDR_CTRL, 32'd1);
+        length = FABRIC_RESET_CYCLES + rng_main.range(0, 4);
+        fabric_reset(length, 1, ADDR_CTRL, 32'd1, rng_bus.range(0, length - 1));
       end else begin
         hold_pass = 1;
         fork
           core_reset(CORE_RESET_CYCLES, -1);
           begin
             wait_clk(rng_main.range(0, 20));
-            fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'd1);
+            fabric_reset(FABRIC_RESET_CYCLES, 1, ADDR_CTRL, 32'd1, rng_bus.range(0, FABRIC_RESET_CYCLES - 1));
           end
         join
       end
       restore_running();
     end
 
+    // Core reset with a level-1 word held at the port by eg_tready low
+    wait_l1_word(rng_main.range(50, 900), 14000);
+    ready_hold_low = 1;
+    wait_clk(rng_main.range(1, 8));
+    $display("[bench] cycle %0d: core reset with eg_tvalid %0d and eg_tready low", cycle, eg_tvalid);
+    core_reset(CORE_RESET_CYCLES, IGNORED_AFTER_RESET - 1);
+    ready_hold_low = 0;
+    restore_running();
+
+    // STATUS clears in their data phase when hresetn falls, with FRAME_ERR set
+    misplace_pass(1, 2000);
+    status_clear_at_fabric_reset(32'd1 << STATUS_FRAME_ERR, 0);
+    restore_running();
+    misplace_pass(1, 2000);
+    status_clear_at_fabric_reset((32'd1 << STATUS_LATE) | (32'd1 << STATUS_DRAIN_LATE) | (32'd1 << STATUS_CFG_ERR),
+                                 1);
+    clear_frame_err();
+    restore_running();
+
     // Resume to a whole dump
     wait_dumps(model.l1_dumps_total + 1, 0, 14000);
     stop_core(20000);
+
+    // Writes captured in fabric resets with the core idle
+    captured_write_in_fabric_reset(1);
+    captured_write_in_fabric_reset(0);
   endtask
 
   // Set FRAME_ERR, then start its clear; give the clear's completion
@@ -1628,10 +1865,13 @@ module xeng_tb;
         finish_run();
       end
     endcase
-    repeat (FABRIC_RESET_CYCLES + 2) begin
-      @(negedge hclk);
+    // Capture a transfer in the power-up reset and read ID in the first cycle after it in the resets run
+    if (test_name == "resets") begin
+      hold_fabric_reset(FABRIC_RESET_CYCLES + 2, rng_bus.range(0, FABRIC_RESET_CYCLES + 1));
+      access_after_fabric_reset(0, ADDR_ID, '0);
+    end else begin
+      hold_fabric_reset(FABRIC_RESET_CYCLES + 2, -1);
     end
-    hresetn = 1'b1;
     wait (rst_n == 1'b1);
     repeat (12) begin
       @(negedge hclk);

@@ -1,9 +1,6 @@
 # Flat timing over the hierarchy
 
-# The released top or the top after its functional ECO
-if {![info exists ::env(LEVEL)] || $::env(LEVEL) ni {xeng_top xeng_top_eco}} {
-  set ::env(LEVEL) xeng_top
-}
+set ::env(LEVEL) xeng_top
 source flow/settings.tcl
 
 # Corner, mode and limits

@@ -339,6 +339,7 @@ module xeng_top (
   ahb_regs u_ahb_regs (
     .hclk                  (hclk),
     .rst_n                 (fabric_rst_n),
+    .hresetn               (hresetn),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),

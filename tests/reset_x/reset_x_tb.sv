@@ -70,6 +70,7 @@ module reset_x_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    $timeformat(-9, 1, " ns", 0);
     $display("[reset-x] both resets low from power-up, ENABLE never written");
 
     // Hold each reset for its minimum length
@@ -77,7 +78,7 @@ module reset_x_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge hclk);
     hresetn = 1'b1;
-    $display("[reset-x] resets released at %0t ns", $time);
+    $display("[reset-x] resets released at %0t", $time);
 
     // Let the release pipelines settle, then look at every control output
     repeat (40) @(posedge clk);
@@ -107,9 +108,11 @@ module reset_x_tb;
     @(posedge hclk);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
-    @(posedge hclk);
+
+    // Sample the read data half a cycle before its data phase ends, while the bus still holds it
+    @(negedge hclk);
     while (ahb_hreadyout !== 1'b1) begin
-      @(posedge hclk);
+      @(negedge hclk);
     end
     expect_known("STATUS", {32'd0, ahb_hrdata}, 32);
 

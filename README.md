@@ -11,22 +11,24 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
 
-**Status: release 1.2 signed off.**
-Release 1.2 (commit 5e85b9f) was built once by `make signoff` from a fresh clone, with an
-empty build folder and `HOME` and eight threads, and gave SIGNOFF PASS for the tile and for
-the ECO'd top, with `--release` too; flat timing over the hierarchy and every project check
-passed on the ECO'd top. It is release 1.1's tile and top with one functional ECO on the
-top's final database (one gate, three nets) that fixes design review P11. `signoff/pending`
-is empty. Three review findings are open with their next steps: P12, P13 and E3.
+**Status: release 1.2 is the last signed-off release.** The checkout is on its way to
+release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
+own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
+release 1.2's. The checkout's top has not been built and signed off yet, so the targets
+table below still gives release 1.2's figures.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's tile and top with the functional ECO of the specification's
-section Functional ECO. The release's RTL, constraints and flow are those of release 1.1,
-and `eco/` holds the change as patches that make applies to a copy of the sources under
-`build/xeng_top_eco/src`. `make signoff` builds release 1.1's top, makes the ECO on it, signs
-off the tile and the ECO'd top (`signoff/xeng_top_eco.toml`), and runs flat timing and every
-project check on the ECO'd top; `make handoff` gathers the ECO'd top's views with the tile's.
+Release 1.2 is release 1.1's tile and top with one functional ECO on the top's final
+database, which fixes design review P11. At its commit the release's RTL, constraints and
+flow are those of release 1.1, and `eco/` holds the change as patches that make applies to a
+copy of the sources. From release 2.0 the change is in the RTL, and the ECO stage is gone, so
+release 1.2 is rebuilt from its own commit:
+
+    git clone REPOSITORY xeng-1.2 && cd xeng-1.2 && git checkout 5e85b9f
+    make signoff NUM_THREADS=8        # both levels, the ECO, sign-off and every project check
+    make handoff NUM_THREADS=8        # the views of the tile and the ECO'd top
+
 
 | | |
 |---|---|
@@ -131,10 +133,7 @@ make. Choose the level with `LEVEL`:
     make platform                       # run-time copy of the kit without the withdrawn macro
     make finish views LEVEL=xeng_tile   # the tile to GDS, then its abstract and timing views
     make finish LEVEL=xeng_top          # the top, with the tile's abstract as a macro, to GDS
-    make eco-source                     # the copy of the sources with eco/ applied
-    make LEVEL=xeng_top_eco DESIGN_JSON=build/xeng_top_eco/src/designs/xeng_top.json finish
-                                        # the functional ECO on the released top, to GDS
-    make handoff                        # both levels and the ECO, then every hand-off view
+    make handoff                        # both levels, then every hand-off view
     make pictures                       # the final layout pictures in runs/pictures
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
@@ -159,13 +158,12 @@ It runs the technology set-up with its check that no file names the withdrawn ma
 latency test, the four-state reset simulation, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the tile's flow through placement with its constraint,
 layout, chain and floorplan checks and their fault cases, and `signoff run --early` at both
-levels, and for the ECO'd top the same sign-off groups, its early run and the four-state
-cases' fault case. The lock check compares the configurations' limits with the locked
+levels. The lock check compares the configurations' limits with the locked
 limits that the sign-off command looks for in a fixed place beside the checkout's folder;
 in a checkout with none there, it reports `N/A lock` and compares nothing (as in the CI
-runs of `runs/release_1_2.rst`), while the release's sign-off runs passed it. `make signoff` rebuilds both levels from the checkout to GDS with the
-top's functional ECO, runs the sign-off command on the tile and on the ECO'd top and the
-project's own checks on the ECO'd top, and fails if any of them fails; a level counts only
+runs of `runs/release_1_2.rst`), while the release's sign-off runs passed it. `make signoff` rebuilds both levels from the checkout to GDS, runs
+the sign-off command on the tile and on the top and the project's own checks on the top,
+and fails if any of them fails; a level counts only
 with the verdict SIGNOFF PASS in its report (`flow/scripts/signoff_verdict.sh`), since the
 sign-off command also exits 0 on OPEN and PARTIAL. It takes hours and runs outside CI. Its parts can be run one by one:
 
@@ -173,8 +171,7 @@ sign-off command also exits 0 on OPEN and PARTIAL. It takes hours and runs outsi
     signoff run signoff/xeng_tile.toml --out build/signoff/xeng_tile
     make check-vt scan-shift idle-power                 # SLVT share, scan shift, idle power
     make flat-timing LEVEL=xeng_top                     # timing over the hierarchy
-    make flat-timing LEVEL=xeng_top_eco DESIGN_JSON=build/xeng_top_eco/src/designs/xeng_top.json
-    make reset-x-eco latency-eco                        # the ECO's copy of the RTL tests
+    make reset-x RESET_X_NETLIST=build/xeng_top/6_final.v latency   # reset and latency tests
 
 Each of the project's own checks has a fault case (`make selftests`, `check-vt-selftest`,
-`scan-shift-selftest`, `idle-power-selftest`, `reset-x-selftest`, `reset-x-eco-selftest`) on which it must fail.
+`scan-shift-selftest`, `idle-power-selftest`, `reset-x-selftest`) on which it must fail.
