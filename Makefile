@@ -100,6 +100,13 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256
 	@mkdir -p $(LOGS)
 	yosys -c flow/scripts/1_synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | $(PROGRESS)
 
+# Synthesized cells and flops by unit, with the hierarchy kept (LEVEL=xeng_top): a report to compare an RTL change
+# with, in units.stat and units.tsv; no stage reads it
+.PHONY: synth-units
+synth-units: $(PLATFORM)/.complete
+	@mkdir -p $(LOGS)
+	yosys -c flow/scripts/synth_units.tcl 2>&1 | tee $(LOGS)/synth_units.log | $(PROGRESS)
+
 # Floorplan and scan flops
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256
 	@mkdir -p $(LOGS)

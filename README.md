@@ -148,6 +148,13 @@ LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `s
 withdrawn-macro check on that folder. The integration notes (`doc/integration.rst`) say how
 each view was made.
 
+`make synth-units LEVEL=xeng_top` is a report, not a stage, and nothing reads it: it
+synthesizes the top as `synth` does but with its hierarchy kept, and writes each module's own
+cells, flops, clock gates, hold multiplexers and area to `build/xeng_top/units.tsv` (the stat
+by module is `units.stat`), so that an RTL change can be compared with a baseline from the same
+script. A unit's cells within a few percent of the baseline can be ABC's and not the RTL's;
+its flops and hold multiplexers compare exactly.
+
 ## Testing
 
 The test command, which CI runs, is:
