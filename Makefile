@@ -496,9 +496,13 @@ scan-shift-selftest:
 idle-power:
 	tests/power/run.sh
 
+# The tile's gates held open break the ratio, and the top's own gates held open break the top's bound
 idle-power-selftest:
 	POWER_BUILD=build/power_fault flow/scripts/expect_failure.sh "idle_power: FAIL, idle power over the limit" \
 	  build/power_fault/selftest.log tests/power/run.sh --open-gate
+	POWER_BUILD=build/power_top_fault flow/scripts/expect_failure.sh \
+	  "idle_power: FAIL, the top's full-load power over its bound" build/power_top_fault/selftest.log \
+	  tests/power/run.sh --open-top-gate
 
 # Sign-off groups that need no layout, each level with an output folder of its own
 bench:

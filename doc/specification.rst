@@ -195,24 +195,28 @@ tiles' words of one ``v``) moves as follows. Cycle C0 is the first in which all 
    * - Cycle
      - Action
    * - C0
-     - all four ``dump_valid`` seen; ``dump_ready`` and the read addresses are registered
+     - all four ``dump_valid`` seen; ``dump_ready`` and the channel's address and flags are registered
    * - C1
-     - transfer at the tile ports; level-2 read of word ``v / 4`` in macro ``v % 4``; level-3 read of the same word on a fold
+     - transfer at the tile ports
    * - C2
-     - beat in the join register; read data at the macro outputs
+     - beat in the join register; level-2 read of word ``v / 4`` in macro ``v % 4`` (none when ``d`` = 0); beat copied into the fold channel's beat register
    * - C3
-     - beat in the fold channel's register; level-2 and level-3 data registers
+     - level-2 sum of the beat register and the level-2 macro's output registered (the beat alone when ``d`` = 0); on a fold (``d`` = 7), level-3 read of the same word (none when ``f`` = 0)
    * - C4
-     - level-2 sum registered (the beat alone when ``d`` = 0)
+     - level-2 write when ``d`` < 7; on a fold, level-3 sum of the level-2 sum and the level-3 macro's output registered (the level-2 sum alone when ``f`` = 0)
    * - C5
-     - level-2 write when ``d`` < 7; on a fold (``d`` = 7), level-3 sum registered (the level-2 sum alone when ``f`` = 0)
-   * - C6
      - level-3 write on a fold
 
-The fold latency is therefore six cycles from C0, against the limit of nine. The level-2
-and level-3 words of ``v`` sit in macro ``v % 4``, and beats come at most once in two
-cycles, so a macro sees at most one beat in eight cycles and a read never meets a write of
-another beat. No queue lies between the tile ports and the level-2 read.
+The fold latency is therefore five cycles from C0, against the limit of nine. Each read's
+data is added at the macro's output pins in the cycle after the read, which is the only
+cycle in which the macro holds it, so the fold channel has no data registers. The
+256x256 macro's clock-to-output is 218 ps in its typical view, which leaves about 600 ps
+for the 32-bit add, the wire to the adders between the pair's macros and the setup of the
+sum register. The level-2 and level-3 words of ``v`` sit in macro ``v % 4``, and beats come
+at most once in two cycles, so a macro sees at most one beat in eight cycles: level 2 is read
+in C2 and written in C4, level 3 read in C3 and written in C5, and the next beat on that
+pair reads in C10 at the earliest. No queue lies between the tile ports and the level-2
+read.
 
 ``dump_ready`` rises for C1 only if the cascade and the egress can take the beat at once:
 the level-1 buffer has room for it, counted with the beats in flight, when ``L1_EMIT`` is set,
@@ -225,7 +229,9 @@ never uses a macro that the fold pipeline uses in that cycle.
 
 ``egress_arb`` holds a level-1 buffer of two beats and a level-3 buffer of two beats and
 sends one word a cycle through the AXI4-Stream output register. It changes level only at a
-packet boundary, and level 1 goes first.
+packet boundary, and level 1 goes first. The word select (the word count, the packet flags
+and the buffers' read pointers) is kept in eight copies, one for each byte of
+``eg_tdata``, so that no register drives the multiplexers of the whole output word.
 
 Clocks
 ------
@@ -258,8 +264,49 @@ for one cycle after ``run`` falls, so that the ingress sees every stop. The
 ``sample_fanout`` gate is open while the core is armed, running or in reset, and the
 ``cascade`` and ``egress_arb`` gates while the core runs, stops or is in reset.
 
+The kit has no flop with an enable, so a register that holds needs a multiplexer on every
+bit. The top's wide registers that load seldom are therefore clocked through gates of their
+own, one for each 64-bit slice, in place of those multiplexers:
+
+.. list-table:: Slice clock gates
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+     - Loads
+   * - Join register
+     - 4
+     - copy of ``dump_ready``
+     - in C1 of every beat
+   * - Beat register of each fold channel
+     - 16
+     - copy of stage C1 of the channel
+     - in C2 of every beat on the channel
+   * - Level-2 sum of each fold channel
+     - 16
+     - copy of stage C2
+     - in C3 of every beat on the channel
+   * - Level-3 sum of each fold channel
+     - 16
+     - copy of stage C3 on a fold
+     - in C4 of every fold beat on the channel
+   * - Level-1 and level-3 egress buffers, two entries each
+     - 16
+     - the entry's load flag
+     - one cycle after each announced beat
+
+Each enable is a flop with a reset, one copy for each gate, and each gate takes the free
+``clk``, so no register of the top has more than one gate between it and the clock pin. The
+gated registers have no reset and need none, since each loads before it is read. The unit
+gates stay open while a stage of the fold pipeline or a buffer load is pending, so the
+enable flops are never left high while their unit's clock stops. The egress output register
+is the port's register and is not gated. At full load (``L1_LEN`` = 5) a fold channel sees
+one beat in 20 cycles, so the slice registers are clocked in about 5% of the cycles.
+
 In layout each top gate is copied once for every region of its registers, and every copy
-takes the gate's enable. This changes no function and keeps each gated tree local.
+takes the gate's enable. This changes no function and keeps each gated tree local. A slice
+gate's 64 registers lie in one region, so it is not copied.
 
 The insertion budget of 595 ps from the ``clk`` port to every sink, SRAM clock pins
 included, is split as at most 300 ps inside a tile and at most 250 ps from the top's port to

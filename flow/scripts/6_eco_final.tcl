@@ -52,6 +52,7 @@ proc early_captures {setup_margin hold_room launch_room} {
     set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
     set data_pin [get_pins -of_objects $register -filter "lib_pin_name==D"]
     if {[llength $clock_pin] != 1 || [llength $data_pin] != 1} continue
+    if {[llength [find_timing_paths -from $register -to [all_outputs] -path_delay max]]} continue
     set launch [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0]
     if {$launch eq "" || [get_property $launch slack] < $launch_room} continue
     if {[get_property $data_pin slack_min] < $hold_room} continue
@@ -64,10 +65,9 @@ proc early_captures {setup_margin hold_room launch_room} {
 global_route -start_incremental
 
 # Delay the clock of registers that capture late data and launch early
-# The egress port's registers are clocked about 30 ps before the mean of the core's port registers, and the
-# path into eg_tdata[61] missed setup by 2.1 ps after the second round of run top-e9, while its other paths
-# kept 35 ps of hold and 230 ps of setup. Each such register gets a buffer of its own ahead of its clock
-# pin, which also brings it nearer the port's mean arrival.
+# Each register that misses the setup margin on its data input, and keeps room on its other paths, gets a
+# buffer of its own ahead of its clock pin. A register that drives an output port is left out, so that the
+# port registers stay on the ordinary tree and within the port-register skew.
 set eco_skew_buffer BUFx2_ASAP7_75t_L
 set index 0
 foreach capture [early_captures $eco_setup_margin [expr {$eco_hold_margin + 25}] 60] {

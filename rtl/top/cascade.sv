@@ -1,7 +1,9 @@
 // Level-2 and level-3 cascade
 module cascade (
   input  logic              clk,
+  input  logic              gated_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0][63:0]  dump_data,
   input  logic [3:0]        dump_valid,
   input  logic [3:0]        dump_last,
@@ -31,6 +33,7 @@ module cascade (
   // Join and beat control
   logic         dump_ready_q;
   logic         join_valid_q;
+  logic [3:0]   join_clk;
   logic [255:0] join_q;
   logic [9:0]   beat_index_q;
   logic [1:0]   level1_credit_q;
@@ -46,24 +49,18 @@ module cascade (
   logic [3:0]      stage3_q;
   logic [3:0]      stage4_q;
   logic [3:0]      stage5_q;
-  logic [3:0]      stage6_q;
   logic [3:0][7:0] address_q;
   logic [3:0]      first_level2_q;
   logic [3:0]      fold_q;
   logic [3:0]      first_level3_q;
   logic [3:0]      level3_end_q;
-  logic [3:0][3:0] level3_hold_q;
-  logic [3:0][3:0] sum2_load_q;
-  logic [3:0][3:0] sum3_load_q;
-  logic [3:0][3:0] sum2_first_q;
-  logic [3:0][3:0] sum3_first_q;
 
-  // Channel data
-  logic [3:0][255:0] beat_q;
-  logic [3:0][255:0] level2_data_q;
-  logic [3:0][255:0] level3_data_q;
+  // Channel data, each 64-bit slice on a clock gate of its own
   logic [3:0][255:0] sum2_q;
   logic [3:0][255:0] sum3_q;
+  logic [3:0][3:0]   beat_clk;
+  logic [3:0][3:0]   sum2_clk;
+  logic [3:0][3:0]   sum3_clk;
 
   // Macro pins
   logic [3:0]        level2_ce;
@@ -101,7 +98,9 @@ module cascade (
   assign dump_done = dump_ready_q && beat_index_q == LAST_BEAT;
 
   // Register the ready, count the beats and the level-1 credits
-  always_ff @(posedge clk) begin
+  // The ready is kept apart from the join register's load copies, which have the same input.
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       dump_ready_q <= 1'b0;
       join_valid_q <= 1'b0;
@@ -123,9 +122,33 @@ module cascade (
     end
   end
 
-  // Join the four words at the transfer (C1 to C2)
-  always_ff @(posedge clk) begin
-    join_q <= dump_data;
+  // Join the four words at the transfer (C1 to C2), one gate and one load copy for each 64-bit slice
+  // Each copy is a register of its own scope, since synthesis folds the bits of one replicated register.
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_join_slice
+    logic join_load_q;
+    logic [63:0] join_slice_q;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        join_load_q <= 1'b0;
+      end else begin
+        join_load_q <= take_beat;
+      end
+    end
+
+    clock_gate u_join_gate (
+      .clk         (clk),
+      .enable      (join_load_q),
+      .test_enable (scan_en),
+      .gated_clk   (join_clk[slice])
+    );
+
+    always_ff @(posedge join_clk[slice]) begin
+      join_slice_q <= dump_data[slice];
+    end
+
+    assign join_q[64 * slice +: 64] = join_slice_q;
   end
 
   assign level1_announce = dump_ready_q && level1_emit;
@@ -137,65 +160,53 @@ module cascade (
 
     // Step the channel's stages from C0
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         stage1_q[channel] <= 1'b0;
         stage2_q[channel] <= 1'b0;
         stage3_q[channel] <= 1'b0;
         stage4_q[channel] <= 1'b0;
         stage5_q[channel] <= 1'b0;
-        stage6_q[channel] <= 1'b0;
-        level3_hold_q[channel] <= 4'd0;
-        sum2_load_q[channel] <= 4'd0;
-        sum3_load_q[channel] <= 4'd0;
       end else begin
         stage1_q[channel] <= take_beat && beat_index_q[1:0] == 2'(channel);
         stage2_q[channel] <= stage1_q[channel];
         stage3_q[channel] <= stage2_q[channel];
         stage4_q[channel] <= stage3_q[channel];
         stage5_q[channel] <= stage4_q[channel];
-        stage6_q[channel] <= stage5_q[channel];
-        level3_hold_q[channel] <= {4{stage1_q[channel]}};
-        sum2_load_q[channel] <= {4{stage2_q[channel]}};
-        sum3_load_q[channel] <= {4{stage3_q[channel]}};
       end
     end
 
     // Hold the beat's address and flags until its last write
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         address_q[channel] <= 8'd0;
         first_level2_q[channel] <= 1'b0;
         fold_q[channel] <= 1'b0;
         first_level3_q[channel] <= 1'b0;
         level3_end_q[channel] <= 1'b0;
-        sum2_first_q[channel] <= 4'd0;
-        sum3_first_q[channel] <= 4'd0;
       end else if (take_beat && beat_index_q[1:0] == 2'(channel)) begin
         address_q[channel] <= beat_index_q[9:2];
         first_level2_q[channel] <= dump_first_level2;
         fold_q[channel] <= dump_fold;
         first_level3_q[channel] <= dump_first_level3;
         level3_end_q[channel] <= dump_fold && dump_last_level3 && beat_index_q == LAST_BEAT;
-        sum2_first_q[channel] <= {4{dump_first_level2}};
-        sum3_first_q[channel] <= {4{dump_first_level3}};
       end
     end
 
-    // Drive the macro pins
-    assign level2_ce[channel] = (stage1_q[channel] && !first_level2_q[channel])
-                             || (stage5_q[channel] && !fold_q[channel]);
-    assign level2_we[channel] = stage5_q[channel] && !fold_q[channel];
+    // Drive the macro pins: level 2 read in C2 and written in C4, level 3 read in C3 and written in C5
+    assign level2_ce[channel] = (stage2_q[channel] && !first_level2_q[channel])
+                             || (stage4_q[channel] && !fold_q[channel]);
+    assign level2_we[channel] = stage4_q[channel] && !fold_q[channel];
 
-    assign level3_read[channel] = stage1_q[channel] && fold_q[channel] && !first_level3_q[channel];
-    assign level3_write[channel] = stage6_q[channel] && fold_q[channel];
+    assign level3_read[channel] = stage3_q[channel] && fold_q[channel] && !first_level3_q[channel];
+    assign level3_write[channel] = stage5_q[channel] && fold_q[channel];
     assign drain_read[channel] = drain_issue && drain_index_q[1:0] == 2'(channel);
     assign level3_ce[channel] = level3_read[channel] || level3_write[channel] || drain_read[channel];
     assign level3_address[channel] = drain_read[channel] ? drain_index_q[9:2] : address_q[channel];
 
     sram_256x256 u_level2 (
-      .clk   (clk),
+      .clk   (gated_clk),
       .ce    (level2_ce[channel]),
       .we    (level2_we[channel]),
       .addr  (address_q[channel]),
@@ -204,7 +215,7 @@ module cascade (
     );
 
     sram_256x256 u_level3 (
-      .clk   (clk),
+      .clk   (gated_clk),
       .ce    (level3_ce[channel]),
       .we    (level3_write[channel]),
       .addr  (level3_address[channel]),
@@ -213,42 +224,90 @@ module cascade (
     );
 
     // Add in 64-bit slices, each with its own copy of the controls
+    // Each read's data is taken at the macro's output pins in the cycle after the read, the only cycle in
+    // which the macro model holds it.
     for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+      logic        beat_load_q;
+      logic        sum2_load_q;
+      logic        sum3_load_q;
+      logic        sum2_first_q;
+      logic        sum3_first_q;
       logic [63:0] level2_addend;
       logic [63:0] level3_addend;
+      logic [63:0] beat_slice_q;
+      logic [63:0] sum2_slice_q;
+      logic [63:0] sum3_slice_q;
 
-      assign level2_addend = sum2_first_q[channel][slice] ? 64'd0 : level2_data_q[channel][64 * slice +: 64];
-      assign level3_addend = sum3_first_q[channel][slice] ? 64'd0 : level3_data_q[channel][64 * slice +: 64];
-
-      // Register the beat and the read data (C3)
+      // Copy the loads and the first-dump flags for the slice
       (* keep *)
-      always_ff @(posedge clk) begin
-        beat_q[channel][64 * slice +: 64] <= join_q[64 * slice +: 64];
-        level2_data_q[channel][64 * slice +: 64] <= level2_rdata[channel][64 * slice +: 64];
-        if (level3_hold_q[channel][slice]) begin
-          level3_data_q[channel][64 * slice +: 64] <= level3_rdata[channel][64 * slice +: 64];
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          beat_load_q <= 1'b0;
+          sum2_load_q <= 1'b0;
+          sum3_load_q <= 1'b0;
+          sum2_first_q <= 1'b0;
+          sum3_first_q <= 1'b0;
+        end else begin
+          beat_load_q <= stage1_q[channel];
+          sum2_load_q <= stage2_q[channel];
+          sum3_load_q <= stage3_q[channel] && fold_q[channel];
+          if (take_beat && beat_index_q[1:0] == 2'(channel)) begin
+            sum2_first_q <= dump_first_level2;
+            sum3_first_q <= dump_first_level3;
+          end
         end
       end
 
-      // Register the level-2 sum (C4) and the level-3 sum (C5)
-      always_ff @(posedge clk) begin
-        if (sum2_load_q[channel][slice]) begin
-          sum2_q[channel][64 * slice +: 64] <= add_parts(beat_q[channel][64 * slice +: 64], level2_addend);
-        end
-        if (sum3_load_q[channel][slice]) begin
-          sum3_q[channel][64 * slice +: 64] <= add_parts(sum2_q[channel][64 * slice +: 64], level3_addend);
-        end
+      assign level2_addend = sum2_first_q ? 64'd0 : level2_rdata[channel][64 * slice +: 64];
+      assign level3_addend = sum3_first_q ? 64'd0 : level3_rdata[channel][64 * slice +: 64];
+
+      clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_load_q),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk[channel][slice])
+      );
+
+      clock_gate u_sum2_gate (
+        .clk         (clk),
+        .enable      (sum2_load_q),
+        .test_enable (scan_en),
+        .gated_clk   (sum2_clk[channel][slice])
+      );
+
+      clock_gate u_sum3_gate (
+        .clk         (clk),
+        .enable      (sum3_load_q),
+        .test_enable (scan_en),
+        .gated_clk   (sum3_clk[channel][slice])
+      );
+
+      // Copy the beat into the channel (C2)
+      always_ff @(posedge beat_clk[channel][slice]) begin
+        beat_slice_q <= join_q[64 * slice +: 64];
       end
+
+      // Register the level-2 sum (C3) and the level-3 sum (C4)
+      always_ff @(posedge sum2_clk[channel][slice]) begin
+        sum2_slice_q <= add_parts(beat_slice_q, level2_addend);
+      end
+
+      always_ff @(posedge sum3_clk[channel][slice]) begin
+        sum3_slice_q <= add_parts(sum2_slice_q, level3_addend);
+      end
+
+      assign sum2_q[channel][64 * slice +: 64] = sum2_slice_q;
+      assign sum3_q[channel][64 * slice +: 64] = sum3_slice_q;
     end
   end
 
   // Read level 3 out after the fold that ends its integration
   assign drain_issue = drain_active_q && level3_credit_q != 2'd0
                     && !level3_read[drain_index_q[1:0]] && !level3_write[drain_index_q[1:0]];
-  assign level3_done = (stage6_q & level3_end_q) != 4'd0;
+  assign level3_done = (stage5_q & level3_end_q) != 4'd0;
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       drain_active_q <= 1'b0;
       drain_index_q <= 10'd0;
@@ -291,28 +350,28 @@ module cascade (
   assign level3_announce = drain_issue;
 
   assign busy = dump_ready_q || join_valid_q || drain_active_q || drain_data_valid_q
-             || (stage1_q | stage2_q | stage3_q | stage4_q | stage5_q | stage6_q) != 4'd0;
+             || (stage1_q | stage2_q | stage3_q | stage4_q | stage5_q) != 4'd0;
 
   // Arm the checks at the first reset, since the state before it is random. A start state can also raise
   // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // Check the beat rate and the tiles' last flags
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !$past(dump_ready_q) || !dump_ready_q);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+  assert property (@(posedge gated_clk) disable iff (!rst_n || !checks_armed) !$past(dump_ready_q) || !dump_ready_q);
+  assert property (@(posedge gated_clk) disable iff (!rst_n || !checks_armed)
     !dump_ready_q || dump_last == {4{beat_index_q == LAST_BEAT}});
 
   // Check the fold latency from C0 to the level-3 write
   logic beat_held_q;
   logic fold_first_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       beat_held_q <= 1'b0;
     end else begin
@@ -323,10 +382,10 @@ module cascade (
   assign fold_first_take = beat_waiting && !beat_held_q && take_beat && dump_fold;
 
   for (genvar channel = 0; channel < 4; channel++) begin : gen_fold_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-      !$past(fold_first_take && beat_index_q[1:0] == 2'(channel), 6)
+    assert property (@(posedge gated_clk) disable iff (!rst_n || !checks_armed)
+      !$past(fold_first_take && beat_index_q[1:0] == 2'(channel), 5)
       || (level3_write[channel] && level3_ce[channel]
-          && level3_address[channel] == $past(beat_index_q[9:2], 6)));
+          && level3_address[channel] == $past(beat_index_q[9:2], 5)));
   end
 
 endmodule

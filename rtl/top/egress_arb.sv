@@ -1,7 +1,9 @@
 // Egress arbiter
 module egress_arb (
   input  logic         clk,
+  input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         level1_announce,
   input  logic [255:0] level1_beat,
   output logic         level1_free,
@@ -16,21 +18,19 @@ module egress_arb (
   input  logic         eg_tready
 );
 
-  // Beat buffers, two entries for each level
+  // Beat buffers, two entries for each level, each 64-bit slice on a clock gate of its own
   logic [1:0][255:0] level1_entry_q;
   logic [1:0][255:0] level3_entry_q;
   logic [1:0][3:0]   level1_load_q;
   logic [1:0][3:0]   level3_load_q;
+  logic [1:0][3:0]   level1_entry_clk;
+  logic [1:0][3:0]   level3_entry_clk;
   logic              level1_write_q;
   logic              level3_write_q;
-  logic              level1_read_q;
-  logic              level3_read_q;
   logic [1:0]        level1_count_q;
   logic [1:0]        level3_count_q;
   logic              level1_stored;
   logic              level3_stored;
-  logic [255:0]      level1_head;
-  logic [255:0]      level3_head;
 
   // Packet state and output register
   logic        packet_q;
@@ -48,39 +48,65 @@ module egress_arb (
   logic        select_level3;
   logic [1:0]  word;
   logic        packet_end;
-  logic [63:0] level1_word;
-  logic [63:0] level3_word;
 
-  // Pick the entry for an announced beat, which arrives one cycle later. Keep one copy of each
-  // load enable for each 64-bit slice.
-  (* keep *)
-  always_ff @(posedge clk) begin
+  // Word selects, one copy for each byte of the output data
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 64 / GROUPS;
+  logic [63:0] next_tdata;
+
+  // Pick the entry for an announced beat, which arrives one cycle later
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      level1_load_q <= '0;
-      level3_load_q <= '0;
       level1_write_q <= 1'b0;
       level3_write_q <= 1'b0;
     end else begin
-      level1_load_q[0] <= {4{level1_announce && !level1_write_q}};
-      level1_load_q[1] <= {4{level1_announce && level1_write_q}};
-      level3_load_q[0] <= {4{level3_announce && !level3_write_q}};
-      level3_load_q[1] <= {4{level3_announce && level3_write_q}};
       level1_write_q <= level1_write_q ^ level1_announce;
       level3_write_q <= level3_write_q ^ level3_announce;
     end
   end
 
-  // Store the beats
+  // Store the beats, with one copy of each load flag for each 64-bit slice
+  // Each copy is a register of its own scope, since synthesis folds the bits of one replicated register.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
-      always_ff @(posedge clk) begin
-        if (level1_load_q[entry][slice]) begin
-          level1_entry_q[entry][64 * slice +: 64] <= level1_beat[64 * slice +: 64];
-        end
-        if (level3_load_q[entry][slice]) begin
-          level3_entry_q[entry][64 * slice +: 64] <= level3_beat[64 * slice +: 64];
+      (* keep *)
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          level1_load_q[entry][slice] <= 1'b0;
+          level3_load_q[entry][slice] <= 1'b0;
+        end else begin
+          level1_load_q[entry][slice] <= level1_announce && level1_write_q == 1'(entry);
+          level3_load_q[entry][slice] <= level3_announce && level3_write_q == 1'(entry);
         end
       end
+
+      clock_gate u_level1_gate (
+        .clk         (clk),
+        .enable      (level1_load_q[entry][slice]),
+        .test_enable (scan_en),
+        .gated_clk   (level1_entry_clk[entry][slice])
+      );
+
+      clock_gate u_level3_gate (
+        .clk         (clk),
+        .enable      (level3_load_q[entry][slice]),
+        .test_enable (scan_en),
+        .gated_clk   (level3_entry_clk[entry][slice])
+      );
+
+      logic [63:0] level1_slice_q;
+      logic [63:0] level3_slice_q;
+
+      always_ff @(posedge level1_entry_clk[entry][slice]) begin
+        level1_slice_q <= level1_beat[64 * slice +: 64];
+      end
+
+      always_ff @(posedge level3_entry_clk[entry][slice]) begin
+        level3_slice_q <= level3_beat[64 * slice +: 64];
+      end
+
+      assign level1_entry_q[entry][64 * slice +: 64] = level1_slice_q;
+      assign level3_entry_q[entry][64 * slice +: 64] = level3_slice_q;
     end
   end
 
@@ -99,19 +125,58 @@ module egress_arb (
   assign level1_free = packet_end && !select_level3;
   assign level3_free = packet_end && select_level3;
 
-  // Pick the head beat first, then its word
-  assign level1_head = level1_entry_q[level1_read_q];
-  assign level3_head = level3_entry_q[level3_read_q];
-  assign level1_word = level1_head[64 * word +: 64];
-  assign level3_word = level3_head[64 * word +: 64];
+  // Pick each byte of the next word from its own copy of the selects
+  // The word count, the packet flags, the read pointers and the level-1 count are copied for each byte, each
+  // copy in a scope of its own, so that no register drives the multiplexers of the whole output word.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    logic [1:0]            word_copy_q;
+    logic                  packet_copy_q;
+    logic                  level3_copy_q;
+    logic                  level1_read_copy_q;
+    logic                  level3_read_copy_q;
+    logic [1:0]            level1_count_copy_q;
+    logic [1:0]            group_word;
+    logic                  group_select_level3;
+    logic [GROUP_BITS-1:0] level1_part;
+    logic [GROUP_BITS-1:0] level3_part;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        word_copy_q <= 2'd0;
+        packet_copy_q <= 1'b0;
+        level3_copy_q <= 1'b0;
+        level1_read_copy_q <= 1'b0;
+        level3_read_copy_q <= 1'b0;
+        level1_count_copy_q <= 2'd0;
+      end else begin
+        if (send) begin
+          word_copy_q <= word + 2'd1;
+          packet_copy_q <= word != 2'd3;
+          level3_copy_q <= select_level3;
+        end
+        level1_read_copy_q <= level1_read_copy_q ^ level1_free;
+        level3_read_copy_q <= level3_read_copy_q ^ level3_free;
+        case ({level1_stored, level1_free})
+          2'b10: level1_count_copy_q <= level1_count_copy_q + 2'd1;
+          2'b01: level1_count_copy_q <= level1_count_copy_q - 2'd1;
+          default: level1_count_copy_q <= level1_count_copy_q;
+        endcase
+      end
+    end
+
+    assign group_word = packet_copy_q ? word_copy_q : 2'd0;
+    assign group_select_level3 = packet_copy_q ? level3_copy_q : level1_count_copy_q == 2'd0;
+    assign level1_part = level1_entry_q[level1_read_copy_q][64 * group_word + GROUP_BITS * group +: GROUP_BITS];
+    assign level3_part = level3_entry_q[level3_read_copy_q][64 * group_word + GROUP_BITS * group +: GROUP_BITS];
+    assign next_tdata[GROUP_BITS * group +: GROUP_BITS] = group_select_level3 ? level3_part : level1_part;
+  end
 
   // Count the stored beats
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       level1_count_q <= 2'd0;
       level3_count_q <= 2'd0;
-      level1_read_q <= 1'b0;
-      level3_read_q <= 1'b0;
     end else begin
       case ({level1_stored, level1_free})
         2'b10: level1_count_q <= level1_count_q + 2'd1;
@@ -124,14 +189,11 @@ module egress_arb (
         2'b01: level3_count_q <= level3_count_q - 2'd1;
         default: level3_count_q <= level3_count_q;
       endcase
-
-      level1_read_q <= level1_read_q ^ level1_free;
-      level3_read_q <= level3_read_q ^ level3_free;
     end
   end
 
   // Load the output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       packet_q <= 1'b0;
       packet_level3_q <= 1'b0;
@@ -151,9 +213,9 @@ module egress_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (send) begin
-      tdata_q <= select_level3 ? level3_word : level1_word;
+      tdata_q <= next_tdata;
     end
   end
 
@@ -169,14 +231,14 @@ module egress_arb (
   // the reset for a cycle or two, so a bench must keep assertions off until its first full-length reset.
   logic checks_armed = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // Check the buffers against overflow
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !level1_stored || level1_count_q != 2'd2 || level1_free);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !level3_stored || level3_count_q != 2'd2 || level3_free);
+  assert property (@(posedge gated_clk) disable iff (!rst_n || !checks_armed) !level1_stored || level1_count_q != 2'd2 || level1_free);
+  assert property (@(posedge gated_clk) disable iff (!rst_n || !checks_armed) !level3_stored || level3_count_q != 2'd2 || level3_free);
 
 endmodule

@@ -293,8 +293,10 @@ module xeng_top (
 
   // Update levels 2 and 3 and drain level 3
   cascade u_cascade (
-    .clk               (cascade_clk),
+    .clk               (clk),
+    .gated_clk         (cascade_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dump_data         (dump_data),
     .dump_valid        (dump_valid),
     .dump_last         (dump_last),
@@ -319,8 +321,10 @@ module xeng_top (
 
   // Send the packets
   egress_arb u_egress_arb (
-    .clk             (egress_clk),
+    .clk             (clk),
+    .gated_clk       (egress_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .level1_announce (level1_announce),
     .level1_beat     (level1_beat),
     .level1_free     (level1_free),

@@ -6,7 +6,7 @@ module latency_tb;
 
   import xeng_pkg::*;
 
-  localparam int FOLD_LATENCY = 6;
+  localparam int FOLD_LATENCY = 5;
   localparam int FOLD_LIMIT = 9;
   localparam int TRANSFER_TO_WRITE = FOLD_LATENCY - 1;
   localparam int DUMPS_PER_FOLD = 8;

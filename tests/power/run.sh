@@ -12,8 +12,13 @@ limit_pct=15
 window_cycles=5040
 clock_period_ns=1.0
 window_ns=$(awk -v cycles=$window_cycles -v period=$clock_period_ns 'BEGIN { print cycles * period }')
+# Bound on the top's own standard-cell power at full load, at least 10% below release 1.2's 26.647 mW (run
+# top-f3): the trial placement's figure with a margin, see the run record of the top's area and power recovery
+top_full_load_bound_mw=23.98
 open_gate=0
+open_top_gate=0
 [ "${1:-}" = "--open-gate" ] && open_gate=1
+[ "${1:-}" = "--open-top-gate" ] && open_top_gate=1
 
 fail() {
   echo "idle_power: FAIL, $1"
@@ -38,6 +43,13 @@ if [ "$open_gate" -eq 1 ]; then
   python3 tests/cases/power_gate_open.py "$tile_netlist" "$build_dir/xeng_tile.open_gate.v" \
     || fail "cannot open the clock gates in $tile_netlist"
   tile_netlist=$build_dir/xeng_tile.open_gate.v
+fi
+
+# Hold the top's own clock gates open in a copy of its netlist, for the self-test of the bound
+if [ "$open_top_gate" -eq 1 ]; then
+  python3 tests/cases/power_gate_open.py "$top_netlist" "$build_dir/xeng_top.open_gate.v" \
+    || fail "cannot open the clock gates in $top_netlist"
+  top_netlist=$build_dir/xeng_top.open_gate.v
 fi
 
 # Generate the cell models
@@ -108,6 +120,15 @@ POWER_ODB=$tile_odb POWER_ACTIVITY="${activity[*]}" LEVEL=xeng_tile \
   || { grep "level_power\|Error" "$build_dir/power_tile.log" | tail -5; fail "power of xeng_tile"; }
 grep -h "^level_power: " "$build_dir/power_top.log" "$build_dir/power_tile.log"
 
+# Judge the top's own full-load power against its bound
+bound_failed=0
+top_full_load=$(awk '$1 == "POWER" && $3 == "workload" { print $4 }' "$build_dir/power_top.log")
+[ -n "$top_full_load" ] || fail "no full-load figure for the top"
+if awk -v power="$top_full_load" -v bound=$top_full_load_bound_mw 'BEGIN { exit !(power > bound) }'; then
+  bound_failed=1
+fi
+printf "idle_power: top's own cells at full load %.3f mW, bound %.3f mW\n" "$top_full_load" $top_full_load_bound_mw
+
 # Sum each run over the top and its tiles, and judge the ratio
 grep -h "^POWER " "$build_dir/power_top.log" "$build_dir/power_tile.log" | awk -v limit=$limit_pct -v tiles=${#tiles[@]} '
   { split($3, label, "."); run = label[1]; power[run] += $4; count[run]++ }
@@ -122,5 +143,6 @@ grep -h "^POWER " "$build_dir/power_top.log" "$build_dir/power_tile.log" | awk -
       print "idle_power: FAIL, idle power over the limit"
       exit 1
     }
-    print "idle_power: PASS"
   }'
+[ "$bound_failed" -eq 0 ] || fail "the top's full-load power over its bound"
+echo "idle_power: PASS"
