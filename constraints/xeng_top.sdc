@@ -47,12 +47,12 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set core_chain_inputs {}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
   lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set fabric_chain_inputs [get_ports {scan_in[20]}]
-set fabric_chain_outputs [get_ports {scan_out[20]}]
+set fabric_chain_inputs [get_ports {scan_in[28]}]
+set fabric_chain_outputs [get_ports {scan_out[28]}]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -103,7 +103,7 @@ if {$mode eq "func"} {
   set_input_delay {*}$fabric -min 0 [get_ports hresetn]
   set_false_path -hold -from [get_ports hresetn] -to [get_cells {u_fabric_reset.sync_q*}]
 } else {
-  # Shift: every port at 2 ns of the 10 ns period, chains 0 to 19 on clk and chain 20 on hclk
+  # Shift: every port at 2 ns of the 10 ns period, chains 0 to 27 on clk and chain 28 on hclk
   set core_inputs [concat $sample_inputs $egress_inputs [get_ports {rst_n scan_en test_mode}] $core_chain_inputs]
   set core_outputs [concat $egress_outputs $core_chain_outputs]
   set fabric_inputs [concat $ahb_inputs [get_ports hresetn] $fabric_chain_inputs]

@@ -68,10 +68,11 @@ set level_pdn_script flow/xeng_top/pdn.tcl
 set supply_pin_layer M9
 
 # Scan
-# Chains 0 to 15 are the tiles' own; the top stitches four core chains and one fabric chain.
+# Chains 0 to 15 are the tiles' own. The top cuts its core flops into twelve chains near the tile chain's length,
+# so that no top chain sets the shift time, and its fabric flops into one chain on hclk.
 set level_scan_script flow/xeng_top/chains.tcl
-set core_chains {16 17 18 19}
-set fabric_chains {20}
+set core_chains {16 17 18 19 20 21 22 23 24 25 26 27}
+set fabric_chains {28}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out

@@ -30,10 +30,10 @@ module xeng_top (
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Chains 16 to 20 are stitched in the layout
-  input  logic [20:0]  scan_in,
+  // Chains 16 to 28 are stitched in the layout
+  input  logic [28:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [20:0]  scan_out
+  output logic [28:0]  scan_out
 );
 
   // Resets
@@ -289,7 +289,7 @@ module xeng_top (
   );
 
   // The flow stitches the top's own chains
-  assign scan_out[20:16] = 5'd0;
+  assign scan_out[28:16] = 13'd0;
 
   // Update levels 2 and 3 and drain level 3
   cascade u_cascade (

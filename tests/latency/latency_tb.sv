@@ -48,8 +48,8 @@ module latency_tb;
   logic [31:0]  ahb_hrdata;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [20:0]  scan_in = '0;
-  logic [20:0]  scan_out;
+  logic [28:0]  scan_in = '0;
+  logic [28:0]  scan_out;
 
   // Run settings
   bit level1_emit = 1'b1;

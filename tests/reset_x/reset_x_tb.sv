@@ -29,8 +29,8 @@ module reset_x_tb;
   logic [31:0]  ahb_hrdata;
   logic         scan_en;
   logic         test_mode;
-  logic [20:0]  scan_in;
-  logic [20:0]  scan_out;
+  logic [28:0]  scan_in;
+  logic [28:0]  scan_out;
   integer       errors = 0;
 
   xeng_top dut (.*);
