@@ -4,7 +4,14 @@
 set target_height_over_width [expr {1 / 1.2}]
 set utilization_range {50.0 70.0}
 set target_top_layer M7
-set target_chains 5
+
+# Scan chains
+# Every chain that the top stitches on the core clock must lie within the band round the tile chain's length, so
+# that the tile chains set the shift time.
+set target_chains 13
+set target_chain_clock clk
+set target_chain_length 502
+set target_chain_band 0.10
 
 # Tiles unmirrored; level-2 memories mirrored to face their level-3 partners
 set macro_orientations {
