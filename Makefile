@@ -287,24 +287,33 @@ check-layout-selftest: $(BUILD)/4_place.odb
 
 check-chains-selftest: $(BUILD)/4_place.odb
 	@mkdir -p $(SELFTEST)
-	CASE_IN=$(BUILD)/4_place.odb CASE_OUT=$(SELFTEST)/chain_break.odb $(OPENROAD) tests/cases/layout_chain_break.tcl \
-	  > $(SELFTEST)/chain_break.case.log 2>&1
-	CHECK_ODB=$(SELFTEST)/chain_break.odb flow/scripts/expect_failure.sh "without reaching scan_out" \
-	  $(SELFTEST)/chain_break.log $(OPENROAD) flow/scripts/check_chains.tcl
+	for fault in $(CHAIN_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  CASE_IN=$(BUILD)/4_place.odb CASE_OUT=$(SELFTEST)/$$name.odb $(OPENROAD) tests/cases/$$name.tcl > $(SELFTEST)/$$name.case.log 2>&1; \
+	  CHECK_ODB=$(SELFTEST)/$$name.odb flow/scripts/expect_failure.sh "$${fault#*:}" \
+	    $(SELFTEST)/$$name.log $(OPENROAD) flow/scripts/check_chains.tcl; \
+	done
 
+# The floorplan case, then the chain list without its first chain against the chain count
 check-floorplan-selftest: $(BUILD)/4_place.odb
 	@mkdir -p $(SELFTEST)
 	CASE_IN=$(BUILD)/4_place.odb CASE_OUT=$(SELFTEST)/floorplan_case.odb $(OPENROAD) $(FLOORPLAN_CASE) \
 	  > $(SELFTEST)/floorplan_case.log 2>&1
 	CHECK_ODB=$(SELFTEST)/floorplan_case.odb flow/scripts/expect_failure.sh "$(FLOORPLAN_FINDING)" \
 	  $(SELFTEST)/floorplan.log $(OPENROAD) flow/scripts/check_floorplan.tcl
+	awk 'NR == 1 { dropped = $$1 } $$1 != dropped' $(BUILD)/4_place.chains > $(SELFTEST)/chain_dropped.chains
+	CHECK_CHAINS=$(SELFTEST)/chain_dropped.chains flow/scripts/expect_failure.sh "chains stitched, target" \
+	  $(SELFTEST)/chain_count.log $(OPENROAD) flow/scripts/check_floorplan.tcl
 
+# At the top, half of one core chain moved into another must break the chain length target
 ifeq ($(LEVEL),xeng_top)
 FLOORPLAN_CASE := tests/cases/floorplan_wide_channel.tcl
 FLOORPLAN_FINDING := over 12 um
+CHAIN_FAULTS := layout_chain_break:"without reaching scan_out" chains_spliced:"flops, outside the band of"
 else
 FLOORPLAN_CASE := tests/cases/floorplan_flipped_bank.tcl
 FLOORPLAN_FINDING := expected MY
+CHAIN_FAULTS := layout_chain_break:"without reaching scan_out"
 endif
 
 # Hand-off views of both levels in one folder, with a manifest
