@@ -5,10 +5,10 @@ import argparse
 import collections
 import sys
 
-CHAINS = 21
+CHAINS = 29
 TILES = 4
 TILE_CHAINS = 4
-FABRIC_CHAIN = 20
+FABRIC_CHAIN = 28
 MIN_CHECKED_BITS = 256
 MIN_MATCHED_BITS = 64
 INVERT = str.maketrans("01", "10")
@@ -42,6 +42,11 @@ def chain_lengths(path):
 def expected_lengths(tile_list, top_list):
     tile = chain_lengths(tile_list)
     top = chain_lengths(top_list)
+    for path, chains, allowed in ((tile_list, tile, range(TILE_CHAINS)),
+                                  (top_list, top, range(TILES * TILE_CHAINS, CHAINS))):
+        unknown = sorted(set(chains) - set(allowed))
+        if unknown:
+            fail(f"{path} holds chains {unknown}, which the bench does not shift")
     expected = {}
     for chain in range(CHAINS):
         if chain < TILES * TILE_CHAINS:

@@ -25,8 +25,8 @@ module scan_tb;
   reg hresetn = 1'b1;
   reg scan_en = 1'b1;
   reg test_mode = 1'b1;
-  reg [20:0] scan_in = 21'd0;
-  wire [20:0] scan_out;
+  reg [28:0] scan_in = 29'd0;
+  wire [28:0] scan_out;
 
   // Functional inputs held low
   wire [63:0] eg_tdata;
@@ -70,22 +70,22 @@ module scan_tb;
 
   // Sample the outputs and drive the next bits between edges
   // Each record line holds the bits driven at that falling edge and the outputs seen just before it.
-  // Chains 0 to 19 shift on clk; chain 20 shifts on hclk.
-  reg [19:0] core_out;
+  // Chains 0 to 27 shift on clk and chain 28 on hclk.
+  reg [27:0] core_out;
   reg fabric_out;
   always @(negedge clk) begin
     if (cycle < cycles) begin
-      core_out = scan_out[19:0];
-      scan_in[19:0] = $random(seed);
-      $fdisplay(record, "c %b %b", scan_in[19:0], core_out);
+      core_out = scan_out[27:0];
+      scan_in[27:0] = $random(seed);
+      $fdisplay(record, "c %b %b", scan_in[27:0], core_out);
     end
   end
 
   always @(negedge hclk) begin
     if (cycle < cycles) begin
-      fabric_out = scan_out[20];
-      scan_in[20] = $random(seed);
-      $fdisplay(record, "h %b %b", scan_in[20], fabric_out);
+      fabric_out = scan_out[28];
+      scan_in[28] = $random(seed);
+      $fdisplay(record, "h %b %b", scan_in[28], fabric_out);
     end
   end
 
