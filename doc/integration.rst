@@ -145,11 +145,11 @@ by ``BUFx2_ASAP7_75t_L`` and each output drives 5 fF.
      - ``hclk``
      - 1.8 ns
      - 2.0 ns
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - ``clk``
      - 200 ps
      - 2.0 ns
-   * - ``scan_in[20]``, ``scan_out[20]``
+   * - ``scan_in[28]``, ``scan_out[28]``
      - ``hclk``
      - 800 ps
      - 2.0 ns
@@ -198,23 +198,27 @@ reset synchronizers are bypassed and each reset comes straight from its pin.
 Scan
 ----
 
-The block has 21 chains, each from ``scan_in[k]`` to ``scan_out[k]``. To shift, hold
+The block has 29 chains, each from ``scan_in[k]`` to ``scan_out[k]``. To shift, hold
 ``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz. The clock gates are then
 held open and the reset synchronizers bypassed. Hold both pins at 0 in ``func``.
 
-==========  ===================================  ========  ======  =======
-Chains      Flops                                Clock     Length  Run
-==========  ===================================  ========  ======  =======
-0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502     tile-r8
-16 to 19    the top's core flops                 ``clk``   2,038   top-r6
-20          the top's fabric flops               ``hclk``  119     top-r6
-==========  ===================================  ========  ======  =======
+==========  ===================================  ========  ==================
+Chains      Flops                                Clock     Length
+==========  ===================================  ========  ==================
+0 to 15     chain ``k % 4`` of tile ``k / 4``    ``clk``   502
+16 to 27    the top's core flops                 ``clk``   452 to 552
+28          the top's fabric flops               ``hclk``  119 in release 1.2
+==========  ===================================  ========  ==================
 
-Every scan flop passes on its inverted output, so a chain of odd length (chain 20) delivers
-its input inverted. Synchronizer flops are in no chain. The chains are stitched by
-location in the layout, so their lengths can change at each placement of the top.
-``make scan-shift`` shifted every chain of the routed netlists of runs tile-r8 and top-r6
-and found all 21 correct. No capture cycle and no test patterns have been run.
+A full load or unload takes as many shift cycles as the longest chain, at most 552 on
+``clk``, where release 1.2 took 2,038. Every scan flop passes on its inverted output, so a
+chain of odd length delivers its input inverted. Synchronizer flops are in no chain. The
+top's chains are stitched by location in the layout, so their lengths can change at each
+placement of the top, and ``make check-chains LEVEL=xeng_top`` fails any core chain
+outside the band in the table. Release 2.0's top has not been routed yet, so its 29 chains
+have not been shifted by ``make scan-shift``. Release 1.2's 21 chains all shifted correctly
+on the routed netlists of runs tile-r8 and top-r6. No capture cycle and no test patterns
+have been run.
 
 Power
 -----
@@ -261,7 +265,7 @@ level-2 and level-3 SRAM pairs facing each other across 30 um fold channels, and
 strip along the south edge. The 30 um at the east end of the tile row is the egress strip.
 Signals are routed on M2 to M7, and M1 holds only the cells' pins.
 
-.. list-table:: Pins (run top-r5)
+.. list-table:: Pins (run top-p9)
    :header-rows: 1
    :widths: 50 12 10 28
 
@@ -277,18 +281,18 @@ Signals are routed on M2 to M7, and M1 holds only the cells' pins.
      - east
      - M4
      - y = 41.9 to 156.8 um
-   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_in[20]``, ``scan_out[20]``
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_in[28]``, ``scan_out[28]``
      - south
      - M5
-     - x = 2.7 to 139.6 um
+     - x = 2.7 to 142.6 um
    * - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
      - south
      - M5
      - x = 211.9 to 217.9 um
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - south
      - M5
-     - x = 288.3 to 426.1 um
+     - x = 287.8 to 426.6 um, each input beside its output, at a 2.523 um pitch
 
 The north edge has no pins. Each pin is 0.024 x 0.24 um on a routing track at the die
 edge. The block uses every layer from M1 to M9 and its abstract blocks them all over the
@@ -359,6 +363,6 @@ The setup margin of the egress port's registers is small: +11.2 ps at SS, reache
 clocking two of them later with buffers of their own in the second ECO round (run top-e11),
 and unchanged by the functional ECO (run top-f1). A copy of the egress word register for
 each group of data bits would give it margin at the next synthesis of the top (finding P12).
-The scan chains are unbalanced, so that the top's four chains of 2,038 flops set the shift
-time (finding P13). A write whose data phase is under way when ``hresetn`` falls still takes
+In release 1.2 the top's four chains of 2,038 flops set the shift time. Release 2.0 cuts
+the top's core flops into twelve chains near the tile chain's length (finding P13). A write whose data phase is under way when ``hresetn`` falls still takes
 effect, a sticky-bit clear included (finding E3).

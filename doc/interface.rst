@@ -78,18 +78,43 @@ Top-level ports
      - in
      -
      - Test mode: forces clock gates through ``scan_en`` and bypasses the reset synchronizers, 0 in ``func``
-   * - ``scan_in[20:0]``
+   * - ``scan_in[28:0]``
      - in
      -
      - Scan chain inputs
-   * - ``scan_out[20:0]``
+   * - ``scan_out[28:0]``
      - out
      -
      - Scan chain outputs
 
-Scan chain ``4k+j`` (``k`` = 0 to 3, ``j`` = 0 to 3) is chain ``j`` of tile ``k``. Chains 16 to 19
-are the top's own core chains and chain 20 is the fabric chain. Chains are inserted in the
-layout. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unused.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 10 30
+
+   * - Chains
+     - Flops
+     - Clock
+     - Length
+   * - 0 to 15
+     - chain ``j`` of tile ``k`` for chain ``4k+j``
+     - ``clk``
+     - 502
+   * - 16 to 27
+     - the top's own core flops
+     - ``clk``
+     - 452 to 552
+   * - 28
+     - the top's fabric flops
+     - ``hclk``
+     - set by the layout
+
+The top's chains are inserted in the layout, by location, so their lengths can change at
+each placement. In the RTL, ``scan_out[28:16]`` is tied low and ``scan_in[28:16]`` is
+unused. Release 1.2 had 21 chains, with the fabric chain on port 20. A testbench that
+connects only ``scan_in[20:0]`` leaves ``scan_in[28:21]`` at zero, which is harmless in
+``func``, but note that port 20 now carries a core chain on ``clk``.
 
 Samples
 -------

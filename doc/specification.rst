@@ -313,12 +313,22 @@ Modes
 
 ``func`` is the functional mode. In ``shift``, ``scan_en`` and ``test_mode`` are 1, both clocks
 run at 100 MHz, the clock gates are held open through their test pin by ``scan_en``, and the
-reset synchronizers are bypassed. Each tile has four chains. The top brings every tile
-chain, four chains of its own core flops and one fabric chain to separate scan ports. Tile
-chains are joined straight to the top's scan ports, and ``scan_en`` and ``test_mode`` reach
-the tiles as buffered nets with no register on the way. No chain mixes clock domains, and
-synchronizer flops are left out of the chains. Scan flops are swapped in and stitched by
-location by the flow's own script.
+reset synchronizers are bypassed. Each tile has four chains of 502 flops. The top brings
+every tile chain to a scan port of its own, cuts its own core flops by location into twelve
+chains and puts its fabric flops on one chain, 29 chains in all. Tile chains are joined
+straight to the top's scan ports, and ``scan_en`` and ``test_mode`` reach the tiles as
+buffered nets with no register on the way. No chain mixes clock domains, and synchronizer
+flops are left out of the chains. Scan flops are swapped in and stitched by location by the
+flow's own script.
+
+Every chain that the top stitches on ``clk`` must lie within 10% of the tile chain's
+length, 452 to 552 flops, so that the tile chains set the shift time. The top of release
+2.0 is expected to have about 6,100 core scan flops, or about 508 for each of twelve
+chains. Release 1.2 put the top's 8,152 core flops on four chains of 2,038, four times the
+tile chain's length. The twelve chains cost eight more scan pins in each direction. Sharing the
+tile chains' ports instead would add about 380 top flops to each of the 16 tile chains,
+about 880 flops a chain, which is outside the band. The fabric chain (119 flops in release
+1.2) shifts on ``hclk`` and is held to no length.
 
 Floorplan
 ---------
