@@ -572,6 +572,17 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 62,701 without fill
      - 8,348
+   * - top-p9
+     - d5ead29
+     - top
+     - placement of release 1.2's RTL with 29 scan ports, twelve core chains of 679 or 680 and the fabric chain of 119, check-chains failing the 452 to 552 band as it must on this RTL
+     - +25.8
+     - 0
+     - +11.1
+     -
+     -
+     - 51,468
+     - 7,213
 
 Records
 -------

@@ -61,3 +61,87 @@ the tile's own.
      - 2.5%
 
 Not run at this stage: hold at the fast corner, ``shift`` timing, the clock tree, routing.
+
+top-p9: twelve core chains on release 1.2's RTL
+-----------------------------------------------
+
+Release 1.2 put the top's 8,152 core scan flops on four chains of 2,038, four times the
+tile chain's 502, so the top's chains set the shift time (design review P13). From release
+2.0 the top has 29 scan ports in each direction, and the flow cuts its core flops by
+location into twelve chains on ports 16 to 27, with the fabric chain on port 28. Each core
+chain must lie within 10% of the tile chain's length. Run top-p9 placed release 1.2's RTL
+with the wider ports (``make place LEVEL=xeng_top NUM_THREADS=4``) to try the stitching,
+the pin plan and the checks before the new top's synthesis. Its stage inputs are those of
+commit d5ead29.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.2 (top-r6)
+     - top-p9
+   * - Scan ports in each direction
+     - 21
+     - 29
+   * - Core chains
+     - 4 of 2,038
+     - 12 of 679 or 680
+   * - Fabric chain
+     - 119
+     - 119
+   * - Longest chain, so shift cycles for a load
+     - 2,038
+     - 680
+   * - Pitch of the tile and core chain pins
+     - 3.532 um
+     - 2.523 um
+
+The 56 tile and core chain pins still fit the east third of the south edge, and the fabric
+group in the west third is unchanged at 97 pins. ``make check-floorplan LEVEL=xeng_top``
+passes with ``13 chains stitched, target 13``. ``make check-chains LEVEL=xeng_top`` fails,
+as it must on this RTL, because its 8,152 core flops give chains of about 680:
+
+.. code-block:: text
+
+   check_chains: 8271 scan flops, 8271 on chains
+   check_chains: chains on clk held to 452 to 552 flops (502, 10% either way)
+   check_chains: chain 28 on hclk, 119 flops, has no length target
+   check_chains: chain 16 on clk has 679 flops, outside the band of 452 to 552
+   ...
+   check_chains: chain 27 on clk has 680 flops, outside the band of 452 to 552
+   check_chains: FAIL, 12 problems
+
+Release 2.0's RTL takes out about a quarter of the core flops. To see the check pass on
+chains of that length, ``tests/cases/chains_thinned.tcl`` takes every fourth flop of each
+core chain out of a copy of this database, which leaves 6,243 scan flops and core chains of
+510 and 511. The check passes on the copy (``check_chains: 6243 scan flops, 6243 on
+chains`` and ``check_chains: PASS``), and the self-test's case
+(``tests/cases/chains_spliced.tcl``) run on the copy then fails it with chains of 255 and
+765. The copy was made and checked by hand:
+
+.. code-block:: text
+
+   export LEVEL=xeng_top
+   CASE_IN=build/xeng_top/4_place.odb CASE_OUT=build/xeng_top/selftest/chains_thinned.odb \
+     openroad -no_init -no_splash -exit tests/cases/chains_thinned.tcl
+   CHECK_ODB=build/xeng_top/selftest/chains_thinned.odb \
+     openroad -no_init -no_splash -exit flow/scripts/check_chains.tcl
+
+``make check-chains-selftest check-floorplan-selftest LEVEL=xeng_top`` passes: a cut chain
+(``chain 24 ends after 284 flops without reaching scan_out[24]``), the spliced chains
+(``chain 16 on clk has 340 flops, outside the band of 452 to 552``), the wide channel and a
+chain list without chain 16 (``12 chains stitched, target 13``) each fail their check. On
+this database the band finding is present without the splice too, so only the run on the
+thinned copy shows that the splice alone fails the check. ``make check-sdc`` passes in both
+modes. At the tile, placed again from release 1.2's RTL, ``make check-chains
+check-floorplan`` and both self-tests pass, with four chains of 502 and ``no chain length
+target for xeng_tile``.
+
+At placement no endpoint misses setup, and the worst core path has +25.8 ps. The new port
+``scan_out[27]`` comes third at +30.7 ps against its 200 ps budget in ``func``. Hold is
++11.1 ps, and one pin is 0.03 ps over the 320 ps slew limit at the placer's estimate. The
+scan bench (``tests/scan``) for 29 chains was built in Icarus against the placed netlists
+of both levels, with no warnings. It was not simulated. Not run: the clock tree, routing,
+``make scan-shift`` and its self-test, and sign-off, apart from ``signoff run
+signoff/xeng_top.toml --only design,bench``, which passes with the locked bench that
+connects 21 scan bits.
