@@ -311,11 +311,19 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	awk 'NR == 1 { dropped = $$1 } $$1 != dropped' $(BUILD)/4_place.chains > $(SELFTEST)/chain_dropped.chains
 	CHECK_CHAINS=$(SELFTEST)/chain_dropped.chains flow/scripts/expect_failure.sh "chains stitched, target" \
 	  $(SELFTEST)/chain_count.log $(OPENROAD) flow/scripts/check_floorplan.tcl
+	if [ -n "$(COPIES_CASE)" ]; then \
+	  CASE_IN=$(BUILD)/4_place.odb CASE_OUT=$(SELFTEST)/copies_case.odb $(OPENROAD) $(COPIES_CASE) \
+	    > $(SELFTEST)/copies_case.log 2>&1; \
+	  CHECK_ODB=$(SELFTEST)/copies_case.odb flow/scripts/expect_failure.sh "$(COPIES_FINDING)" \
+	    $(SELFTEST)/copies.log $(OPENROAD) flow/scripts/check_floorplan.tcl; \
+	fi
 
 # At the top, half of one core chain moved into another must break the chain length target
 ifeq ($(LEVEL),xeng_top)
 FLOORPLAN_CASE := tests/cases/floorplan_wide_channel.tcl
 FLOORPLAN_FINDING := over 12 um
+COPIES_CASE := tests/cases/floorplan_merged_copies.tcl
+COPIES_FINDING := 14 flops match u_egress_arb.gen_group
 CHAIN_FAULTS := layout_chain_break:"without reaching scan_out" chains_spliced:"flops, outside the band of"
 else
 FLOORPLAN_CASE := tests/cases/floorplan_flipped_bank.tcl

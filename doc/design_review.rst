@@ -10,7 +10,11 @@ P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run o
 top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11. P12 and P13 came from reading
 release 1.1. E1 to E8 came from a review of the functional ECO that fixes P11, made before
 its layout by a reader who had the requirements, *Interface* and the ECO's plan, and from
-the benches written for that ECO.
+the benches written for that ECO. S1 came from reading release 1.2's synthesis, and R2-1 to
+R2-6 from a review of the top spin for release 2.0 (the fold pipeline without data
+registers, slice clock gates, the egress copies and the new scan chains), made before its
+RTL by a reader who had the requirements, the specification, *Interface* and the plan of
+the change.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +124,9 @@ the benches written for that ECO.
        takes 1 + 7 + 2 = 10 cycles, and a test that counts from the transfer reports 9.
      - medium
      - Latency is counted from the first cycle that all four valids are high. The fold
-       pipeline is six cycles from there, with the read addresses registered in that
-       cycle and the macros read in the transfer cycle.
+       pipeline was six cycles from there, with the read addresses registered in that
+       cycle and the macros read in the transfer cycle; from release 2.0 it is five (see
+       R2-1).
      - Fold latency assertion in ``cascade``; latency test
    * - D1
      - ``tile_id``, tied at the top, was the one control port of the tile without a boundary
@@ -349,3 +354,67 @@ the benches written for that ECO.
        copies fail on an unknown ``STATUS``.
      - ``make reset-x``; the same run with ``CFG_ERR`` left without a reset, on both copies
        of the bench
+   * - S1
+     - The top's own logic (49,858 synthesized cells and 8,306 flops in release 1.1, 50,052
+       cells in release 1.2) is three times its first plan. Each fold channel holds five
+       256-bit registers, and every register that holds has a multiplexer on each bit, since
+       the kit has no flop with an enable.
+     - low
+     - Release 2.0 adds the macros' read data at their pins, which removes the level-2 and
+       level-3 data registers, and clocks the wide registers that load seldom through 68 slice
+       gates in place of their multiplexers (specification, sections Top pipeline and
+       Clocks).
+     - ``make synth-units`` before and after; the ``synth_cells`` goal of the top's sign-off;
+       the bound on the top's full-load power in ``make idle-power``
+   * - R2-1
+     - The plan's fold takes 5 cycles, while *Interface*, the latency test, the RTL's fold
+       assertion and the README required exactly 6, so ``make latency`` failed on every beat.
+     - medium
+     - Fold latency 5 cycles from C0 (4 from the transfer) in *Interface*, the specification,
+       the assertion and the latency test; the change is listed as a change of the interface.
+     - ``make latency`` (fold 5 cycles, min 5, max 5); the assertion in ``cascade``
+   * - R2-2
+     - Copies written as one replicated register (``{4{x}}`` under ``keep``) are folded back to
+       one flop by synthesis: release 1.2's netlist holds 2 of the 8 egress load flags and 4 of
+       the 16 level-2 load flags. Written so, P12 would leave one ``word_q`` and the slice
+       gates 17 enable flops for 68.
+     - medium
+     - Every copy is a register of its own generate scope with its own ``keep`` block. The
+       floorplan check counts the egress copies and requires an enable flop of its own for
+       each of the 68 slice gates.
+     - ``make check-floorplan LEVEL=xeng_top``, seen to fail on a copy of the placed database
+       with one byte's copy taken out and two gates on one enable flop
+   * - R2-3
+     - Beside ``word_q``, the read pointers, the level-1 count and ``send`` also drove the
+       selects of every ``eg_tdata`` bit.
+     - low
+     - The read pointers and the level-1 count are copied for each byte too. ``send``, which
+       comes from ``eg_tready``, still loads the whole output register, within the port's
+       input budget.
+     - ``signoff`` slack at SS on the egress paths
+   * - R2-4
+     - The 29-bit scan ports break the project's own tests: the latency bench's 21-bit
+       connection stops Verilator, and the scan bench shifted chain 20 on ``hclk`` and never
+       reached chains 21 to 28. The floorplan target and settings still held 5 chains.
+     - medium
+     - The latency and reset benches, the scan bench, the chain settings, the chain targets
+       and *Interface* take 29 ports, with the fabric chain on port 28. The locked testbench
+       keeps its 21-bit connection, which the sign-off command's build pads with zeros.
+     - ``make latency``; ``make scan-shift`` (29 chains); ``make check-chains`` and
+       ``check-floorplan`` at the top, with their fault cases
+   * - R2-5
+     - Each slice gate's balancing buffers stood ahead of it, on the free clock, so about 270
+       delay buffers would toggle in idle: estimated ratio 12%, against 9.05% in release 1.2.
+     - low
+     - The clock tree script puts each gate's balancing buffers between the gate and its
+       tree, so that they stop with the gate.
+     - ``make idle-power`` on the final databases
+   * - R2-6
+     - The plan gave 880 flops in all for sharing the tile chains' ports (it is 883 on each
+       chain, 6,100 in all), and counted the join and beat registers among the multiplexers
+       removed, though both loaded in every cycle.
+     - low
+     - Corrected in the specification: 3,072 multiplexer bits go with the gates and 1,024 with
+       the level-3 data register; the join and beat registers save clock power only.
+     - The cell and flop counts of ``make synth-units``
+

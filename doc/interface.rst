@@ -214,7 +214,9 @@ waits and the sticky ``DRAIN_LATE`` bit is set. Both delay data and never drop i
 Latencies
 ---------
 
-These are exact, and are checked by assertions in the RTL and by a latency test.
+These are exact, and are checked by assertions in the RTL and by a latency test. From
+release 2.0 the fold takes one cycle less than in release 1.2 (6 cycles), since the fold
+pipeline adds each macro's read data at the macro's pins.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +231,7 @@ These are exact, and are checked by assertions in the RTL and by a latency test.
        the cycle in which the later of that lane pair's two writes is at the macro's pins.
        The limit is 5.
    * - Fold
-     - 6 cycles
+     - 5 cycles
      - From the first cycle in which all four tiles show a word at their ``dump_*`` ports with
        ``dump_valid`` high to the cycle in which that word's level-3 write is at the macro's
        pins, when nothing downstream holds it back. The limit is 9.

@@ -266,7 +266,9 @@ for one cycle after ``run`` falls, so that the ingress sees every stop. The
 
 The kit has no flop with an enable, so a register that holds needs a multiplexer on every
 bit. The top's wide registers that load seldom are therefore clocked through gates of their
-own, one for each 64-bit slice, in place of those multiplexers:
+own, one for each 64-bit slice. The gates take the place of the multiplexers of the sums and
+of the egress buffers (3,072 bits), and they stop the clock of the join and beat registers
+(1,280 bits), which had no multiplexer and loaded in every cycle:
 
 .. list-table:: Slice clock gates
    :header-rows: 1
@@ -322,8 +324,10 @@ north strip, one beside each channel mouth and one at the west end, for the samp
 that are fenced there. Each gate copy and each group of ungated registers hangs on its
 nearest tap, a region of a few registers far from the rest keeps a gate copy of its own, the tree
 builder builds only the trees below them, each 256x256 macro is hung on a leaf of its own
-gated tree, and chains of BUFx4f ahead of the gate copies bring every region's mean arrival
-within one buffer of the latest region's. The tiles' clock pins are fed by a trunk of their
+gated tree, and chains of BUFx4f bring every region's mean arrival within one buffer of the
+latest region's. Below a gate the chain stands between the gate and its tree, so that it
+stops with the gate in idle; ahead of a group of ungated registers it stands on the free
+clock. The tiles' clock pins are fed by a trunk of their
 own from the pin, mirrored between the tile pairs, and padded so that each tile's inner sinks
 line up with the top's.
 
@@ -493,9 +497,10 @@ The reroute gives every net a new wire, so the slack and slew that the first rou
 change once more. A second round, a stage of its own, therefore extracts the rerouted
 database. Each register that captures below the setup margin there, and keeps at least 33 ps
 of hold on its data input and 60 ps of setup on the paths that it launches, first gets a
-buffer of its own ahead of its clock pin. In run top-e11 this delayed two of the egress
-port's registers by 15 and 22 ps, which brought them nearer the mean arrival of the core's
-port registers, since they are clocked about 30 ps before it. The round then repairs slew,
+buffer of its own ahead of its clock pin. A register that drives an output port is left out,
+so that the port registers stay on the ordinary tree. In release 1.2 (run top-e11) this round
+delayed two of the egress port's registers by 15 and 22 ps (design review P12); from
+release 2.0 the egress word select is copied for each byte instead. The round then repairs slew,
 setup and hold again at the same margins on those parasitics, without removing buffers,
 legalizes the changed cells, and takes the wires off the changed cells' nets only. Every
 other net keeps the wire that its parasitics came from. The changed nets are then routed

@@ -2,6 +2,13 @@ include = ["signoff/xeng_top.limits.toml", "signoff/xeng_top.bumps.toml"]
 design = "designs/xeng_top.json"
 patience = 4
 
+# Area recovery of the top's own logic: at least 10% below release 1.1's 49,858 synthesized cells, so at most
+# 44,872. The trial synthesis of the release 2.0 RTL gave 37,367; the bound stands 2% above it, which covers the
+# spread that ABC shows from the order of the gates alone.
+[[goal]]
+figure = "synth_cells"
+max = 38100
+
 [files]
 synth = "build/xeng_top/1_synth.v"
 odb = "build/xeng_top/6_final.odb"

@@ -150,6 +150,14 @@ set gated_nets {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated_net [[$gate findITerm GCLK] getNet]
+
+  # Give a slice gate's net a plain name, since the tree builder finds no net whose name holds escaped brackets
+  set name [$gated_net getName]
+  set plain [string map {\\ {} \[ _ \] _ . _} $name]
+  if {[string first \\ $name] >= 0} {
+    regsub -all {_+} $plain _ plain
+    $gated_net rename [string trim $plain _]
+  }
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -526,10 +534,38 @@ proc delay_pin {inst_name pin_name count} {
   $iterm connect [$block findNet $net]
 }
 
+# Put a chain of buffers between a clock gate and its tree
+# The delay then stops with the gate: ahead of it, on the free clock, it toggled in idle.
+proc delay_gate_output {inst_name count} {
+  global delay_buffer delay_index
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  set net [$gated_net getName]
+  for {set step 0} {$step < $count} {incr step} {
+    add_buffer clock_delay_$delay_index $delay_buffer $net clock_delay_net_$delay_index \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    set net clock_delay_net_$delay_index
+    incr delay_index
+  }
+  set last_net [$block findNet $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $last_net
+  }
+}
+
 # Balance the regions below the taps
-# Buffers go in ahead of each gate copy and free region until the middle of its sinks' arrivals is within one
-# buffer of the latest region's. Counts are rounded down, so that no region overtakes the latest one and
-# raises the target; the step is measured on the chains once they stand.
+# Buffers go in below each clock gate and ahead of each free region until the middle of its sinks' arrivals
+# is within one buffer of the latest region's. Counts are rounded down, so that no region overtakes the latest
+# one and raises the target; the step is measured on the chains once they stand.
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_index 0
 set delay_step 20.0
@@ -549,8 +585,11 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {group range} $ranges {
     lassign $range low high
     set count [expr {int(floor(($target - ($low + $high) / 2) / $delay_step))}]
-    if {$count > 0 && [regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group]} {
+    if {$count > 0 && [regexp {^free_clock_\d+/A$} $group]} {
       delay_pin {*}[split $group /] $count
+      incr added $count
+    } elseif {$count > 0 && [regexp {^(.*icg.*)/CLK$} $group -> gate]} {
+      delay_gate_output $gate $count
       incr added $count
     }
   }

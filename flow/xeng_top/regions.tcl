@@ -80,10 +80,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Egress fence: the east strip beside the last memory pair, level with the egress pins
+# Left free, the egress port registers and the level-1 buffer were pulled into the third fold channel by the
+# join and drain wires, 165 um from their pins, and the path from eg_tready to the port registers missed setup
+# by 182 ps at placement. The level-3 buffer stays free, near the drain's multiplexers. A strip of 4.32 um
+# between the memory's halo and the fence is left for the repair, scan enable and clock buffers and the slice
+# gates of the fenced registers: with the fence against the halo, repair buffers placed among the registers had
+# no legal site within reach, since the memory fills the row west of them.
+set macro_right 0.0
+set macro_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_right [expr {max($macro_right, [ord::dbu_to_microns [$box xMax]])}]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set macro_bottom [expr {$macro_bottom eq "" ? $bottom : min($macro_bottom, $bottom)}]
+  }
+}
+set core_right [ord::dbu_to_microns [$core xMax]]
+set egress_left [expr {$macro_right + $macro_halo + 4.32}]
+set egress_group [create_fence egress [list \
+  [list $egress_left $macro_bottom [expr {$core_right - 1.35}] [expr {$tile_bottom - $macro_halo}]]]]
+set egress_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isSequential]} continue
+  if {[regexp {^eg_t} $name] || [string match {u_egress_arb.gen_entry*level1_slice_q*} $name]
+      || [string match {u_egress_arb.gen_group*} $name]} {
+    $egress_group addInst $inst
+    incr egress_count
+  }
+}
+# The port registers (64 data bits, tlast, tvalid and the one tuser bit that is not constant), the level-1
+# buffer's 512 bits and the 64 copies of the word select
+if {$egress_count != 643} {
+  error "regions: $egress_count registers in the egress fence, 643 expected"
+}
+puts [format "regions: egress %d registers, east of %.1f um" $egress_count $egress_left]
+
 # Each register's output inverter with its register
 # Synthesis maps the flops to QN outputs and drives the true value through an inverter, which must sit beside
 # the flop: no other cell can be legalized inside a fence.
-foreach group [concat [list $port_group] $stage_groups] {
+foreach group [concat [list $port_group $egress_group] $stage_groups] {
   set followers {}
   foreach inst [$group getInsts] {
     set net [[$inst findITerm QN] getNet]

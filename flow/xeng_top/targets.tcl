@@ -33,6 +33,20 @@ set pin_sides {
   {test_mode south 0.0 1.0}
 }
 
+# Copies that synthesis must keep apart: {instance pattern, flops}
+# The egress word select is copied for each byte of the output data, and every slice clock gate has an
+# enable flop of its own.
+set kept_copies {
+  {u_egress_arb.gen_group*.word_copy_q* 16}
+  {u_egress_arb.gen_group*.packet_copy_q* 8}
+  {u_egress_arb.gen_group*.level3_copy_q* 8}
+  {u_egress_arb.gen_group*.level1_read_copy_q* 8}
+  {u_egress_arb.gen_group*.level3_read_copy_q* 8}
+  {u_egress_arb.gen_group*.level1_count_copy_q* 16}
+}
+set slice_gate_pattern {u_*.gen_*_gate.u_icg}
+set slice_gates 68
+
 # Tiles in one row along the north side, with plain channels of at most 12 um between them
 proc level_checks {} {
   upvar failures failures
@@ -62,5 +76,71 @@ proc level_checks {} {
     if {$channel > 12.0} {
       lappend failures [format "channel %d between tiles is %.3f um, over 12 um" $index $channel]
     }
+  }
+
+  check_copies
+}
+
+# Flop behind an input pin, through buffers and inverters, or nothing
+# The flops have only an inverted output, so each enable comes through an inverter, and repair may add buffers.
+proc enable_source {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Count the kept copies, and the slice gates with an enable flop of their own
+proc check_copies {} {
+  upvar failures failures
+  global kept_copies slice_gate_pattern slice_gates
+  set block [ord::get_db_block]
+  foreach entry $kept_copies {
+    lassign $entry pattern expected
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr count
+      }
+    }
+    puts "check_floorplan: $count flops match $pattern, target $expected"
+    if {$count != $expected} {
+      lappend failures "$count flops match $pattern, target $expected"
+    }
+  }
+  set enables {}
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {![string match $slice_gate_pattern [$gate getName]]} continue
+    incr gates
+    set source [enable_source [$gate findITerm ENA]]
+    if {$source eq ""} {
+      lappend failures "slice gate [$gate getName] has no enable flop"
+      continue
+    }
+    dict lappend enables $source [$gate getName]
+  }
+  puts "check_floorplan: $gates slice gates on [dict size $enables] enable flops, target $slice_gates each"
+  if {$gates != $slice_gates || [dict size $enables] != $slice_gates} {
+    lappend failures "$gates slice gates on [dict size $enables] enable flops, target $slice_gates each"
   }
 }
