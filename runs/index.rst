@@ -583,6 +583,39 @@ Area is the standard-cell area in um2, macros aside.
      -
      - 51,468
      - 7,213
+   * - top-p10
+     - 1b9e40f and an uncommitted RTL
+     - top
+     - placement of the first release 2.0 RTL (fold without data registers, slice gates, byte copies written as replicated registers, which synthesis folded), four core chains of 1,532; worst path the take-beat path into the first-dump flags
+     - -18.5
+     - -18.7
+     - +11.2
+     -
+     -
+     - 39,457
+     - 5,598
+   * - top-p11
+     - 6e0b6f9
+     - top
+     - placement with every copy in a scope of its own and twelve core chains of 519 or 520; the egress port registers and level-1 buffer settled in the third fold channel, and eg_tready to eg_tdata missed
+     - -182.5
+     - -3,680.8
+     - +11.2
+     -
+     -
+     - 39,585
+     - 5,641
+   * - top-p12
+     - ceea100
+     - top
+     - placement with the egress fence and twelve core chains of 519 or 520; the tree stage's first run stopped with CTS-0056 on the slice gates' escaped net names, and ran after they were renamed
+     - -17.8
+     - -123.9
+     - +11.2
+     -
+     -
+     - 39,824
+     - 5,637
 
 Records
 -------
@@ -602,6 +635,7 @@ Records
    release_1_1
    top_functional_eco
    release_1_2
+   top_spin
 
 RTL freeze
 ----------
@@ -678,3 +712,21 @@ Two survivors remain at the top. Both were made by hand and pass all 12 bench ru
 In the control draw 106 also survives. It sets bit 3 of ``dump_index_q`` at reset, and every
 dump start loads the index before a read uses it, so no output changes. The draw's proof
 does not decide it within its time limit.
+
+The draw on release 2.0's RTL (``signoff run signoff/xeng_top.toml --only
+lock,design,bench,coverage,mutants`` on commit ceea100, with the locked testbench) catches 28
+of 30 (93.3%) and 18 of 20 in control logic (90%), against bars of 26 and 14. Survivors 14
+and 19 are the same mutants as above, and 107 is the old 106 under a new number. One new
+survivor comes from the fold pipeline:
+
+- 100 holds ``stage3_q[3]`` at 1 in the level-3 read of the fourth macro pair. That pair
+  then reads level 3 in every cycle while its last beat's fold flag stands, which changes
+  the macro's read pins between accesses and blocks the drain's reads of that pair from the
+  last fold of a level-3 integration until the next dump's first beat on the pair, up to
+  one level-1 integration later. The drain still ends long before the next fold reaches
+  its words, and no output value or order changes, only the time at which the level-3
+  packets of that pair leave. Read from the testbench's source, the one run with
+  ``L3_LEN`` = 2 (``l3``) stops one pass after its 17th level-1 integration and does not
+  wait for the drain's last packets, and every other run has ``L3_LEN`` = 1, whose folds
+  never read level 3. The testbench is locked while the logic changes, so no run is added
+  for it.

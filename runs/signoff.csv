@@ -26,17 +26,3 @@ xeng_top,setup_slack_ns,0.011221
 xeng_top,synth_cells,49858
 xeng_top,timed_endpoints,39856
 xeng_top,wire_length_um,758633
-xeng_top_eco,bench_cmacs_per_cycle,64
-xeng_top_eco,cell_area_um2,8348.16
-xeng_top_eco,core_area_um2,152194
-xeng_top_eco,die_area_um2,153891
-xeng_top_eco,excepted_endpoints,448
-xeng_top_eco,exceptions,8
-xeng_top_eco,hold_slack_ns,0.007601
-xeng_top_eco,max_delays_ns,1
-xeng_top_eco,period_ns,1
-xeng_top_eco,power_mw,304.091
-xeng_top_eco,setup_slack_ns,0.011221
-xeng_top_eco,synth_cells,50052
-xeng_top_eco,timed_endpoints,39855
-xeng_top_eco,wire_length_um,758685

@@ -13,8 +13,9 @@ window_cycles=5040
 clock_period_ns=1.0
 window_ns=$(awk -v cycles=$window_cycles -v period=$clock_period_ns 'BEGIN { print cycles * period }')
 # Bound on the top's own standard-cell power at full load, at least 10% below release 1.2's 26.647 mW (run
-# top-f3): the trial placement's figure with a margin, see the run record of the top's area and power recovery
-top_full_load_bound_mw=23.98
+# top-f3), so at most 23.98 mW. The trial on the clock tree's database of release 2.0 read 13.114 mW, and the
+# bound stands 10% above it for the routes and the timing ECO's cells, which that database does not hold.
+top_full_load_bound_mw=14.5
 open_gate=0
 open_top_gate=0
 [ "${1:-}" = "--open-gate" ] && open_gate=1

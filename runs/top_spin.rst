@@ -1,0 +1,133 @@
+Top spin for release 2.0
+========================
+
+Release 2.0 synthesizes and lays out the top again with three changes to its own logic:
+the fold channels add the macros' read data at the macro pins, so the level-2 and level-3
+data registers are gone; the wide registers that load seldom are clocked through 68 slice
+gates in place of their hold multiplexers; and the egress word select is copied for each
+byte of ``eg_tdata`` (design review P12). The scan chains are cut again into twelve core
+chains within 10% of the tile chain's length (P13), and the fix of P11 is in the RTL. The
+tile is release 1.2's. Every figure below is from the working build at eight threads
+unless a row says otherwise, and each names its commit.
+
+Baseline by unit
+----------------
+
+``make synth-units`` synthesizes the top with its hierarchy kept, with the flow's own
+libraries, adder map, flop map and ABC script, and counts each unit's cells, flops and hold
+multiplexers (flops with an enable before the flop map). Its sums are 4.5% above the flat
+synthesis, since ABC maps each unit apart; flops and hold multiplexers compare exactly.
+
+.. list-table:: Synthesized cells by unit, release 1.2 (commit 1b9e40f, the RTL of commit 8f90773) against release 2.0 (commit 6e0b6f9)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Hold multiplexers
+     - Area (um2)
+   * - ``cascade``
+     - 42,046 / 32,250
+     - 5,512 / 3,524
+     - 3,153 / 105
+     - 5,185.6 / 3,940.5
+   * - ``egress_arb``
+     - 5,513 / 3,268
+     - 1,107 / 1,177
+     - 1,099 / 119
+     - 715.3 / 539.9
+   * - ``sample_fanout``
+     - 2,610 / 2,610
+     - 1,302 / 1,302
+     - 0 / 0
+     - 437.1 / 437.1
+   * - ``integ_ctrl``
+     - 822 / 812
+     - 132 / 132
+     - 123 / 123
+     - 105.5 / 104.4
+   * - ``ahb_regs``
+     - 714 / 714
+     - 115 / 115
+     - 112 / 112
+     - 90.0 / 90.0
+   * - ``cfg_cdc``
+     - 536 / 536
+     - 112 / 112
+     - 103 / 103
+     - 69.0 / 69.0
+   * - Clock gates
+     - 3 / 71
+     - 
+     - 
+     - 0.8 / 19.7
+   * - Top, over the hierarchy
+     - 52,316 / 40,333
+     - 8,306 / 6,388
+     - 4,590 / 562
+     - 6,615.4 / 5,212.7
+
+The flat synthesis, which the sign-off command's ``synth_cells`` reads, went from 50,052
+cells (release 1.2's reference netlist) to 37,367, 25% fewer, with 6,388 flops for 8,306
+and 71 clock gates for 3. The fold channels lost 2,048 data flops and the 1,024 hold
+multiplexers of the level-3 data; the level-2 and level-3 sums and the egress buffers lost
+3,072 hold multiplexers to the gates. The egress unit has 70 more flops, the byte copies of
+the word select. The ``synth_cells`` goal in ``signoff/xeng_top.toml`` is 38,100, 2% above
+the trial, which covers ABC's spread from the order of the gates alone, and below the
+job's bound of 44,872 (10% under release 1.1's 49,858).
+
+Placement
+---------
+
+The first placement of the new RTL (run top-p10), with the copies still written as
+replicated registers that synthesis folded back to one flop, reached -18.5 ps on the
+take-beat path. With every copy in a scope of its own (run top-p11, commit 6e0b6f9) it
+missed by 182.5 ps:
+
+::
+
+    eg_tdata[52]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  945.8 1128.3 -182.5 (VIOLATED)
+         1   12.9   19.9   29.2  534.2 ^ wire1418/Y (BUFx12_ASAP7_75t_L)
+        41   75.4   41.9   46.1  812.1 v place4568/Y (BUFx10_ASAP7_75t_L)
+         1    3.0   44.7  286.6 1098.7 v _37362_/Y (OR3x1_ASAP7_75t_L)
+
+The path runs from ``eg_tready`` through the send decision to the enables of the port
+registers. The port registers and the level-1 buffer had settled in the third fold channel
+(median x of 264 um and 262 um, against 349 um and 341 um in release 1.2), pulled by the
+join and drain wires, so the send net crossed 165 um to the egress pins. The byte copies
+added 64 flops between the buffers and the selects, and the placer moved the whole group
+west with them; the egress had never been held in place by anything but its wires. The floorplan now
+fences the port registers, the level-1 buffer and the byte copies (643 registers) in the
+east strip beside the last memory pair. A fence against the memory's halo failed detailed
+placement (DPL-0036 on six repair buffers with no legal site in reach), so a strip of 4.32
+um is left between them. The placement of commit ceea100 (run top-p12) then reached -17.8 ps on the
+take-beat path into the first-dump flags, which the tree stage repairs, and the chains came
+out at 519 and 520 flops and 119 on ``hclk``.
+
+Clock tree
+----------
+
+The first tree run stopped with CTS-0056: the tree builder finds no net whose name holds
+escaped brackets, which every slice gate's net has. Those nets are renamed plainly first.
+Each slice gate's 64 registers lie in one region, so no gate was copied. The balancing put
+401 buffers of BUFx4f into the tree, now between each gate and its tree, where they stop
+with the gate.
+
+.. list-table:: After the tree, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0 (commit ceea100)
+   * - Cells, cell area
+     - 61,491, 8,154.5 um2
+     - 56,759, 7,136.2 um2
+   * - Setup at SS, hold at SS and FF
+     - +10.3, +16.0, +9.2 ps
+     - +11.3, +13.1, +8.2 ps
+   * - Top's sinks, tiles' inner sinks (SS mean arrivals)
+     - 422.6 to 465.6 ps, 385.9 to 459.2 ps
+     - 420.6 to 465.0 ps, 385.9 to 459.3 ps
+   * - Tile clock pins
+     - up to 239.7 ps
+     - up to 239.7 ps
