@@ -526,12 +526,14 @@ bench:
 	signoff run signoff/xeng_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_xeng_tile
 	signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_xeng_top
 
-# Constraints and taps before routing: the tile on its placed database, the top on its netlist
+# Constraints and taps before routing, each level on its placed database
+# The top is placed with the tile's abstract and views from the tile's placement.
 early:
 	$(MAKE) place LEVEL=xeng_tile
 	signoff run signoff/xeng_tile.toml --early build/xeng_tile/4_place.odb
-	$(MAKE) synth LEVEL=xeng_top
-	signoff run signoff/xeng_top.toml --early build/xeng_top/1_synth.v
+	$(MAKE) abstract LEVEL=xeng_tile
+	$(MAKE) place LEVEL=xeng_top
+	signoff run signoff/xeng_top.toml --early build/xeng_top/4_place.odb
 
 # Continuous integration
 ci:
@@ -540,6 +542,8 @@ ci:
 	$(MAKE) bench
 	$(MAKE) place checks selftests LEVEL=xeng_tile
 	$(MAKE) early
+	$(MAKE) check-sdc check-layout check-chains check-floorplan LEVEL=xeng_top
+	$(MAKE) check-chains-selftest check-floorplan-selftest LEVEL=xeng_top
 
 # Clean one level
 .PHONY: clean

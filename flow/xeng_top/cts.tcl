@@ -297,11 +297,15 @@ for {set index 0} {$index < [llength $north_x]} {incr index} {
 }
 
 # Nearest tap to a point in um, as the name of its output net
+# The north taps serve only the north strip. Below it, the west strip beside the first tile carries the 256
+# sample nets from the port fence down to the first tile's stage, and a clock net from a north tap to a gate copy
+# there was routed 600 um round the first tile at global route (643 um of guides for 77 um of distance).
 proc nearest_tap {x y} {
-  global taps
+  global taps tile_top
   set nearest ""
   foreach tap $taps {
     lassign $tap net tap_x tap_y
+    if {$y < $tile_top && $tap_y > $tile_top} continue
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $net
@@ -364,6 +368,35 @@ foreach clock [all_clocks] {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list [lindex $clock_buffers 1] -root_buf [lindex $clock_buffers 1] \
   -sink_clustering_buffer [lindex $clock_buffers 0] -sink_clustering_enable
 puts "5_cts: trees built below [llength $tree_nets] nets"
+
+# Pull each tree buffer to the middle of its loads, a few passes so that parents follow their children
+# The builder places its buffers at the branch points of its tree, and a point that falls on a memory is
+# legalized at the memory's far edge: a buffer of the cascade's gated tree stood 75 um from its loads, across a
+# level-3 memory, and the registers of that small tree came 50 ps apart.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach buffer $tree_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    $buffer setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  }
+}
+puts "5_cts: [llength $tree_buffers] tree buffers pulled to the middle of their loads"
 
 # Pull the root buffers to the clock pins
 # The builder puts them amid the sinks, which leaves the outside driver a long wire.
@@ -452,10 +485,14 @@ foreach entry $ram_pins {
       set nearest_distance $distance
     }
   }
+  # Place the copy beside its leaf, so that the copy drives the wire to the memory. Placed at the memory's pin,
+  # it hung up to 49 um of wire on the leaf's input net once the cascade's own registers had moved to the slice
+  # gates, and the memories came 50 ps after the top's registers.
   set index [lsearch -exact $ram_pins $entry]
   set feed_net [get_full_name [get_nets -of_objects [get_pins [$nearest getName]/A]]]
+  lassign [$nearest getLocation] leaf_x leaf_y
   add_buffer memory_clock_buffer_$index [[$nearest getMaster] getName] $feed_net memory_clock_$index \
-    [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]
+    [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]
   connect_pin memory_clock_$index [get_pins $inst_name/clk]
   puts [format "5_cts: %s on memory_clock_%d, beside leaf %s at %.1f um" $inst_name $index [$nearest getName] \
     [ord::dbu_to_microns $nearest_distance]]

@@ -83,10 +83,11 @@ foreach inst [$block getInsts] {
 # Egress fence: the east strip beside the last memory pair, level with the egress pins
 # Left free, the egress port registers and the level-1 buffer were pulled into the third fold channel by the
 # join and drain wires, 165 um from their pins, and the path from eg_tready to the port registers missed setup
-# by 182 ps at placement. The level-3 buffer stays free, near the drain's multiplexers. A strip of 4.32 um
-# between the memory's halo and the fence is left for the repair, scan enable and clock buffers and the slice
-# gates of the fenced registers: with the fence against the halo, repair buffers placed among the registers had
-# no legal site within reach, since the memory fills the row west of them.
+# by 182 ps at placement. The level-3 buffer stays free, near the drain's multiplexers. The fence is a column
+# of 10 um along the pins, and the strip of about 12 um between it and the memory's halo is left for the repair,
+# scan enable and clock buffers and the slice gates of the fenced registers: with the fence against the halo,
+# repair buffers placed among the registers had no legal site within reach, since the memory fills the row west
+# of them, and with a strip of 4.32 um the repair at global route met the same failure (DPL-0036).
 set macro_right 0.0
 set macro_bottom ""
 foreach inst [$block getInsts] {
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_right [ord::dbu_to_microns [$core xMax]]
-set egress_left [expr {$macro_right + $macro_halo + 4.32}]
+set egress_left [expr {$core_right - 1.35 - 10.0}]
 set egress_group [create_fence egress [list \
   [list $egress_left $macro_bottom [expr {$core_right - 1.35}] [expr {$tile_bottom - $macro_halo}]]]]
 set egress_count 0

@@ -17,6 +17,25 @@ own logic and takes in design review findings P11 (in the RTL), P12 and P13. The
 release 1.2's. The checkout's top has not been built and signed off yet, so the targets
 table below still gives release 1.2's figures.
 
+## Release 2.0, in progress
+
+Release 2.0 keeps release 1.2's tile and builds the top again from new RTL. The fold
+channels add the level-2 and level-3 macros' read data at the macro pins, so their data
+registers are gone and the fold takes 5 cycles (release 1.2: 6). The wide registers that load
+seldom are clocked through 68 slice gates in place of their hold multiplexers. The egress
+word select is copied for each byte of `eg_tdata` (P12), the top's core flops form twelve
+chains within 10% of the tile chain's 502 flops on 29 scan ports (P13), and the fix of P11
+is in the RTL with no ECO. The testbench is the locked copy of release 1.2's, unchanged. The
+specification's sections Top pipeline, Clocks and Modes give the design, and
+`runs/top_spin.rst` the runs.
+
+| Goal | Bound | Measured | Run or check | Status |
+|---|---|---|---|---|
+| Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 37,367 | trial synthesis of commit ceea100 | met in synthesis |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 13.114 mW on the tree's database | `make idle-power` on run top-p12's tree | to be measured on the final database |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | | | open |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520 | `make check-chains LEVEL=xeng_top` on run top-p12 | met at placement |
+
 ## Release 1.2
 
 Release 1.2 is release 1.1's tile and top with one functional ECO on the top's final
