@@ -375,8 +375,10 @@ flow's own script.
 
 Every chain that the top stitches on ``clk`` must lie within 10% of the tile chain's
 length, 452 to 552 flops, so that the tile chains set the shift time. The top of release
-2.0 is expected to have about 6,100 core scan flops, or about 508 for each of twelve
-chains. Release 1.2 put the top's 8,152 core flops on four chains of 2,038, four times the
+2.0 has 6,234 core scan flops, 519 or 520 on each of twelve chains. Each chain takes an
+upright stripe of the die with an equal share of the flops, runs up the west half of its
+stripe and down the east half, so that both of its ends lie at the south edge with the
+scan ports. Release 1.2 put the top's 8,152 core flops on four chains of 2,038, four times the
 tile chain's length. The twelve chains cost eight more scan pins in each direction. Sharing the
 tile chains' ports instead would add about 380 top flops to each of the 16 tile chains,
 about 880 flops a chain, which is outside the band. The fabric chain (119 flops in release

@@ -616,6 +616,28 @@ Area is the standard-cell area in um2, macros aside.
      -
      - 39,824
      - 5,637
+   * - top-r8
+     - bdca69e
+     - top
+     - routed up to the first detailed-route iteration, then stopped: at global route the core chains' scan_out ports missed by 130 ps in func (scan_out[25]), since chains cut into horizontal bands ended up to 300 um north of their ports; tree spread 88.9 ps before repair
+     - -129.6 (global route)
+     - -174.3
+     - +8.0 (FF)
+     - 0
+     -
+     - 59,527
+     - 7,454
+   * - top-p13
+     - (this commit)
+     - top
+     - placement with each core chain in an upright stripe, up its west half and down its east half; chains of 519 or 520 and 119; check-chains and check-floorplan pass
+     - -13.6
+     - -76.8
+     - +11.2
+     -
+     -
+     - 39,717
+     - 5,623
 
 Records
 -------

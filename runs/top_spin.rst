@@ -109,25 +109,60 @@ Clock tree
 
 The first tree run stopped with CTS-0056: the tree builder finds no net whose name holds
 escaped brackets, which every slice gate's net has. Those nets are renamed plainly first.
-Each slice gate's 64 registers lie in one region, so no gate was copied. The balancing put
-401 buffers of BUFx4f into the tree, now between each gate and its tree, where they stop
-with the gate.
+Each slice gate's 64 registers lie in one region, so no gate was copied, and the balancing
+buffers (about 430 of BUFx4f) now stand between each gate and its tree, where they stop
+with the gate. That tree (commit ceea100) met setup by 11.3 ps on placement parasitics, but
+global routing then read -369 ps into the first tile's sample stage:
+
+::
+
+        0 |       0 |       0 |            0 |    +0.0% | -369.227 | -61173.098 | tile_data[225]$_DFF_P_/D
+    final |       0 |      53 |            0 |    +0.3% | -343.014 | -33412.754 | tile_data[237]$_DFF_P_/SI
+
+In a session of global routing alone, the clock net from the north tap at (27.1, 346.4) um
+to the gate copy of the first tile's stage at (5.6, 290.3) um had 643 um of route guides: it
+ran east along the north strip, down the channel between the first two tiles, west under the
+first tile and up the west strip, since the strip beside the stage fence carries the 256
+sample nets from the port fence. Its capture clock came 411 ps late there. The north taps now
+serve only the north strip, and that copy hangs on a south tap. The same run's repair at
+global route failed detailed placement on three buffers beside the egress fence (DPL-0036),
+so the fence is now a column of 10 um along the pins, with about 12 um free beside the
+memory's halo.
+
+The next tree (not committed) clocked the memories 50 ps after the top's registers: top sinks
+425.6 to 500.3 ps against the tiles' 385.9 to 459.3 ps, and hold repair stopped with RSZ-0060
+(the buffer limit). Most of the cascade's registers now sit on slice gates, so its unit gate
+clocks 89 registers and the eight memories. The tree builder had put that small tree's
+branch points on the memories, and legalization left a buffer at (203.9, 38.6) um, 75 um
+from its loads across a level-3 memory; the registers of the tree spread 50 ps, and each
+memory's leaf copy, placed at the memory's pin, hung up to 49 um of wire on its leaf's input.
+Every tree buffer is now moved to the middle of its loads, in four passes so that parents
+follow their children, and each memory's copy stands beside its leaf.
 
 .. list-table:: After the tree, placement parasitics
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 2.0 (commit ceea100)
+     - Release 2.0 (commit bdca69e)
    * - Cells, cell area
      - 61,491, 8,154.5 um2
-     - 56,759, 7,136.2 um2
+     - 58,764, 7,284.4 um2
    * - Setup at SS, hold at SS and FF
      - +10.3, +16.0, +9.2 ps
-     - +11.3, +13.1, +8.2 ps
+     - +7.3, +15.5, +9.0 ps
    * - Top's sinks, tiles' inner sinks (SS mean arrivals)
      - 422.6 to 465.6 ps, 385.9 to 459.2 ps
-     - 420.6 to 465.0 ps, 385.9 to 459.3 ps
+     - 423.5 to 474.8 ps, 385.9 to 459.3 ps
+   * - Spread over both
+     - 79.7 ps
+     - 88.9 ps
    * - Tile clock pins
      - up to 239.7 ps
      - up to 239.7 ps
+
+Idle and full-load power on the tree's database of commit ceea100 (``make idle-power``,
+placement parasitics): the top's own cells 13.114 mW at full load (sequential 3.684,
+combinational 5.811, clock 3.619) and 3.363 mW in idle; over the block 5.325 mW against
+51.503 mW, 10.34%. Release 1.2's final database read 26.647 mW and 3.923 mW for the top, and
+9.05% over the block.

@@ -31,8 +31,7 @@ proc clock_port {net} {
   return ""
 }
 
-# Scan flops of each domain along a serpentine of horizontal bands from the south edge
-set band_height 5.4
+# Scan flops of each domain, {x y name} in um
 set domains [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
@@ -43,9 +42,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set band [expr {int($y / $band_height)}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend domains $port [list $band $key [$inst getName]]
+  dict lappend domains $port [list $x $y [$inst getName]]
 }
 
 # Net on an output pin, made if the pin is open
@@ -59,11 +56,14 @@ proc chain_output_net {iterm} {
   return $net
 }
 
-# Cut each domain into balanced chains and stitch SI to the previous QN
+# Cut each domain into balanced chains, one upright stripe each, and stitch SI to the previous QN
+# A chain runs up the west half of its stripe and down the east half, so that both of its ends lie at the south
+# edge, where its ports are. Cut into horizontal bands, the upper chains ended 300 um from their ports, and the
+# path from the last flop of one to its scan_out port missed setup by 130 ps at global route in func.
 set chain_file [open $build_dir/4_place.chains w]
 set freed_nets {}
 foreach {port chains} [list clk $core_chains hclk $fabric_chains] {
-  set flops [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains $port]]]
+  set flops [lsort -real -index 0 [dict get $domains $port]]
   set count [llength $flops]
   set chain_count [llength $chains]
   if {$count < $chain_count} {
@@ -73,9 +73,13 @@ foreach {port chains} [list clk $core_chains hclk $fabric_chains] {
     set part [lsearch -exact $chains $chain]
     set first [expr {$part * $count / $chain_count}]
     set last [expr {($part + 1) * $count / $chain_count - 1}]
+    set stripe [lrange $flops $first $last]
+    set half [expr {[llength $stripe] / 2}]
+    set order [concat [lsort -real -index 1 [lrange $stripe 0 $half-1]] \
+      [lsort -real -decreasing -index 1 [lrange $stripe $half end]]]
     set previous_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     for {set index $first} {$index <= $last} {incr index} {
-      set inst [$block findInst [lindex $flops $index 2]]
+      set inst [$block findInst [lindex $order [expr {$index - $first}] 2]]
       [$inst findITerm SI] connect $previous_net
       set previous_net [chain_output_net [$inst findITerm QN]]
       puts $chain_file "$chain [expr {$index - $first}] [$inst getName]"

@@ -183,8 +183,9 @@ The test command, which CI runs, is:
 It runs the technology set-up with its check that no file names the withdrawn macro, the
 latency test, the four-state reset simulation, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the tile's flow through placement with its constraint,
-layout, chain and floorplan checks and their fault cases, and `signoff run --early` at both
-levels. The lock check compares the configurations' limits with the locked
+layout, chain and floorplan checks and their fault cases, the top's flow through placement
+on the tile's placed abstract with the same checks and the fault cases of its chain and
+floorplan targets, and `signoff run --early` on each level's placed database. The lock check compares the configurations' limits with the locked
 limits that the sign-off command looks for in a fixed place beside the checkout's folder;
 in a checkout with none there, it reports `N/A lock` and compares nothing (as in the CI
 runs of `runs/release_1_2.rst`), while the release's sign-off runs passed it. `make signoff` rebuilds both levels from the checkout to GDS, runs
