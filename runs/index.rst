@@ -628,7 +628,7 @@ Area is the standard-cell area in um2, macros aside.
      - 59,527
      - 7,454
    * - top-p13
-     - (this commit)
+     - 58202e2
      - top
      - placement with each core chain in an upright stripe, up its west half and down its east half; chains of 519 or 520 and 119; check-chains and check-floorplan pass
      - -13.6
