@@ -166,3 +166,24 @@ placement parasitics): the top's own cells 13.114 mW at full load (sequential 3.
 combinational 5.811, clock 3.619) and 3.363 mW in idle; over the block 5.325 mW against
 51.503 mW, 10.34%. Release 1.2's final database read 26.647 mW and 3.923 mW for the top, and
 9.05% over the block.
+
+Scan chains
+-----------
+
+The flow first cut the top's core flops into twelve horizontal bands of the die, each a
+serpentine from the south edge, as release 1.2 had cut four. The chains came out at 519 or
+520 flops, but the upper chains ended up to 300 um north of their scan ports on the south
+edge, across the tile row, and at global route (run top-r8, commit bdca69e) the path from the
+last flop of chain 25 to ``scan_out[25]`` missed by 129.6 ps in ``func``:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -255.075 |   -56830.2 |     -932.7 |     34 | scan_out[25]
+    final |      11 |      86 |        3 |      0 |     4 |    +0.0% |  -89.871 |   -56397.1 |      -89.9 |      2 | scan_out[25]
+
+That route was stopped in its first detailed iteration. Each chain now takes an upright
+stripe with an equal share of the flops, runs up the stripe's west half and down its east
+half, and so starts and ends at the south edge (run top-p13, commit 58202e2). Its longest
+wire to a port runs along the AHB strip, which no macro crosses. ``make check-chains`` and
+``make check-floorplan`` pass on that placement.
+

@@ -137,6 +137,8 @@ module egress_arb (
     logic [1:0]            level1_count_copy_q;
     logic [1:0]            group_word;
     logic                  group_select_level3;
+    logic [3:0][GROUP_BITS-1:0] level1_bytes;
+    logic [3:0][GROUP_BITS-1:0] level3_bytes;
     logic [GROUP_BITS-1:0] level1_part;
     logic [GROUP_BITS-1:0] level3_part;
 
@@ -167,8 +169,19 @@ module egress_arb (
 
     assign group_word = packet_copy_q ? word_copy_q : 2'd0;
     assign group_select_level3 = packet_copy_q ? level3_copy_q : level1_count_copy_q == 2'd0;
-    assign level1_part = level1_entry_q[level1_read_copy_q][64 * group_word + GROUP_BITS * group +: GROUP_BITS];
-    assign level3_part = level3_entry_q[level3_read_copy_q][64 * group_word + GROUP_BITS * group +: GROUP_BITS];
+
+    // Take the byte of each word from the head entry, then the word
+    for (genvar index = 0; index < 4; index++) begin : gen_word
+      localparam int BIT = 64 * index + GROUP_BITS * group;
+
+      assign level1_bytes[index] = level1_read_copy_q ? level1_entry_q[1][BIT +: GROUP_BITS]
+                                                      : level1_entry_q[0][BIT +: GROUP_BITS];
+      assign level3_bytes[index] = level3_read_copy_q ? level3_entry_q[1][BIT +: GROUP_BITS]
+                                                      : level3_entry_q[0][BIT +: GROUP_BITS];
+    end
+
+    assign level1_part = level1_bytes[group_word];
+    assign level3_part = level3_bytes[group_word];
     assign next_tdata[GROUP_BITS * group +: GROUP_BITS] = group_select_level3 ? level3_part : level1_part;
   end
 
