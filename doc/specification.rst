@@ -322,10 +322,12 @@ macros are clocked level with the registers. At the top, an H of BUFx16f runs fr
 spine from the centre runs up the channel between the middle tiles to four more taps in the
 north strip, one beside each channel mouth and one at the west end, for the sample stages
 that are fenced there. Each gate copy and each group of ungated registers hangs on its
-nearest tap, except that the north taps serve only the north strip, a region of a few
+nearest tap, except that the north taps serve only the north strip and the 20 um below it
+and that one more than 150 um from its tap hangs on the tap's input, a region of a few
 registers far from the rest keeps a gate copy of its own, the tree builder builds only the
 trees below them, each of its buffers is then moved to the middle of its loads, each 256x256
-macro is hung on a copy of the nearest leaf of its own gated tree, placed beside that leaf, and chains of BUFx4f bring every region's mean arrival within one buffer of the
+macro gets a copy of its clock gate of its own beside its clock pin, aligned 20 ps ahead of
+the registers since its input pins want 50 ps of hold, and chains of BUFx4f bring every region's mean arrival within one buffer of the
 latest region's. Below a gate the chain stands between the gate and its tree, so that it
 stops with the gate in idle; ahead of a group of ungated registers it stands on the free
 clock. The tiles' clock pins are fed by a trunk of their

@@ -68,13 +68,17 @@ synthesis, since ABC maps each unit apart; flops and hold multiplexers compare e
      - 6,615.4 / 5,212.7
 
 The flat synthesis, which the sign-off command's ``synth_cells`` reads, went from 50,052
-cells (release 1.2's reference netlist) to 37,367, 25% fewer, with 6,388 flops for 8,306
-and 71 clock gates for 3. The fold channels lost 2,048 data flops and the 1,024 hold
+cells (release 1.2's reference netlist) to 37,367 in the trial of commit ceea100, and to
+36,973 at commit c5fbc09, 26% fewer, with 6,388 flops for 8,306 and 71 clock gates for 3.
+Commit c5fbc09 writes the egress byte selects with constant part-selects, which Icarus can
+elaborate; a first form of that change, which muxed the whole 256-bit entries before the
+byte select, gave 40,344 cells. The fold channels lost 2,048 data flops and the 1,024 hold
 multiplexers of the level-3 data; the level-2 and level-3 sums and the egress buffers lost
 3,072 hold multiplexers to the gates. The egress unit has 70 more flops, the byte copies of
 the word select. The ``synth_cells`` goal in ``signoff/xeng_top.toml`` is 38,100, 2% above
 the trial, which covers ABC's spread from the order of the gates alone, and below the
-job's bound of 44,872 (10% under release 1.1's 49,858).
+job's bound of 44,872 (10% under release 1.1's 49,858). The table above is commit 6e0b6f9's;
+the byte selects of commit c5fbc09 change only ``egress_arb``.
 
 Placement
 ---------

@@ -297,15 +297,16 @@ for {set index 0} {$index < [llength $north_x]} {incr index} {
 }
 
 # Nearest tap to a point in um, as the name of its output net
-# The north taps serve only the north strip. Below it, the west strip beside the first tile carries the 256
-# sample nets from the port fence down to the first tile's stage, and a clock net from a north tap to a gate copy
-# there was routed 600 um round the first tile at global route (643 um of guides for 77 um of distance).
+# The north taps serve only the north strip and the 20 um below it. Further down, the west strip beside the first
+# tile carries the 256 sample nets from the port fence down to the first tile's stage, and a clock net from a
+# north tap to a gate copy there was routed 600 um round the first tile at global route (643 um of guides for 77
+# um of distance).
 proc nearest_tap {x y} {
   global taps tile_top
   set nearest ""
   foreach tap $taps {
     lassign $tap net tap_x tap_y
-    if {$y < $tile_top && $tap_y > $tile_top} continue
+    if {$y < $tile_top - 20.0 && $tap_y > $tile_top} continue
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $net
@@ -313,6 +314,22 @@ proc nearest_tap {x y} {
     }
   }
   return $nearest
+}
+
+# Net that feeds a point from its nearest tap, in um
+# A point more than 150 um from its tap hangs on the tap's input, a buffer earlier, so that its long wire does not
+# set the latest arrival: the first tile's stage, fed 207 um from a south tap, came 32 ps after every other region.
+proc tap_feed {x y} {
+  global taps
+  set tap [nearest_tap $x $y]
+  foreach entry $taps {
+    lassign $entry net tap_x tap_y
+    if {$net eq $tap && abs($x - $tap_x) + abs($y - $tap_y) > 150.0} {
+      regsub {^top_clock_net_} $tap top_clock_ buffer
+      return [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
+    }
+  }
+  return $tap
 }
 
 # Hang the gate copies and the free registers on the taps
@@ -324,7 +341,7 @@ foreach iterm [$clock_net getITerms] {
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  set tap [nearest_tap $x $y]
+  set tap [tap_feed $x $y]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $iterm disconnect
     $iterm connect [$block findNet $tap]
@@ -435,68 +452,34 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leaf buffers below a net of the tree, through clock gates, those that drive no other tree buffer
-# The builder's dummy loads are buffers with no output net, and are left out.
-proc leaf_buffers {net} {
-  global clock_buffers
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend leaves {*}[leaf_buffers [[$inst findITerm GCLK] getNet]]
-      continue
-    }
-    if {[[$inst getMaster] getName] ni $clock_buffers} continue
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net eq "NULL"} continue
-    set inner [leaf_buffers $output_net]
-    if {[llength $inner]} {
-      lappend leaves {*}$inner
-    } else {
-      lappend leaves $inst
-    }
-  }
-  return $leaves
-}
-
-# Hang each memory on a leaf of its own gated tree
-# A copy of the nearest leaf buffer, fed from that leaf's input net, clocks the memory level with its registers.
+# Give each memory a copy of its clock gate of its own, beside its clock pin, on the nearest tap
+# The balancing then sets each memory a fixed lead ahead of the registers. Hung on a leaf, or on a buffer fed
+# from its nearest gate copy, a memory came up to 40 ps after the slice-gated sums that write it, since the
+# cascade gate's own trees are small and far from some memories, and hold at the memories' data pins, which the
+# macro wants 50 ps of, then needed over 11,000 buffers and stopped at the repair's buffer limit.
 foreach entry $ram_pins {
   lassign $entry inst_name net_name
   set iterm [[$block findInst $inst_name] findITerm clk]
-  set leaves {}
-  set nets [expr {[dict exists $gated_nets $net_name] ? [dict get $gated_nets $net_name] : [list $net_name]}]
-  foreach gated_net $nets {
-    lappend leaves {*}[leaf_buffers [$block findNet $gated_net]]
-  }
-  if {[llength $leaves] == 0} {
-    error "5_cts: no leaf buffer below $net_name for $inst_name"
-  }
+  set gate [[[$block findNet $net_name] getFirstOutput] getInst]
   set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  # Place the copy beside its leaf, so that the copy drives the wire to the memory. Placed at the memory's pin,
-  # it hung up to 49 um of wire on the leaf's input net once the cascade's own registers had moved to the slice
-  # gates, and the memories came 50 ps after the top's registers.
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set index [lsearch -exact $ram_pins $entry]
-  set feed_net [get_full_name [get_nets -of_objects [get_pins [$nearest getName]/A]]]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  add_buffer memory_clock_buffer_$index [[$nearest getMaster] getName] $feed_net memory_clock_$index \
-    [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]
-  connect_pin memory_clock_$index [get_pins $inst_name/clk]
-  puts [format "5_cts: %s on memory_clock_%d, beside leaf %s at %.1f um" $inst_name $index [$nearest getName] \
-    [ord::dbu_to_microns $nearest_distance]]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_memory_$index]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm CLK] connect [$block findNet [nearest_tap $pin_x $pin_y]]
+  set net [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  $iterm connect $net
+  $copy setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
+  $copy setPlacementStatus PLACED
+  puts [format "5_cts: %s on %s at (%.1f, %.1f) um" $inst_name [$copy getName] $pin_x $pin_y]
 }
+detailed_placement
+estimate_parasitics -placement
 
 # Group of a clock sink: the clock gate copy or free region buffer above it
 proc sink_group {iterm} {
@@ -603,25 +586,35 @@ proc delay_gate_output {inst_name count} {
 # Buffers go in below each clock gate and ahead of each free region until the middle of its sinks' arrivals
 # is within one buffer of the latest region's. Counts are rounded down, so that no region overtakes the latest
 # one and raises the target; the step is measured on the chains once they stand.
+# A memory's own gate copy is aligned to a lead of 20 ps ahead of the registers, since its input pins want 50
+# ps of hold. The last rounds use the smaller BUFx2, whose step is about 18 ps, so that each region ends within
+# one such step below its target: with a first guess of 8 ps for that step, regions overshot the target by 40 ps.
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_index 0
 set delay_step 20.0
+set memory_lead 20.0
 set target ""
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set ranges [group_ranges]
   if {$target eq ""} {
     set target 0.0
     dict for {group range} $ranges {
       lassign $range low high
-      if {[regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group]} {
+      if {[regexp {^(free_clock_\d+/A|.*icg.*/CLK)$} $group] && ![string match *_memory_* $group]} {
         set target [expr {max($target, ($low + $high) / 2)}]
       }
     }
   }
+  if {$round == 3} {
+    set delay_buffer BUFx2_ASAP7_75t_L
+    set fine_first $delay_index
+    set delay_step 18.0
+  }
   set added 0
   dict for {group range} $ranges {
     lassign $range low high
-    set count [expr {int(floor(($target - ($low + $high) / 2) / $delay_step))}]
+    set group_target [expr {[string match *_memory_* $group] ? $target - $memory_lead : $target}]
+    set count [expr {int(floor(($group_target - ($low + $high) / 2) / $delay_step))}]
     if {$count > 0 && [regexp {^free_clock_\d+/A$} $group]} {
       delay_pin {*}[split $group /] $count
       incr added $count
@@ -632,11 +625,13 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts [format "5_cts: round %d, regions aligned to %.1f ps in steps of %.1f ps, %d delay buffers added" $round \
     $target $delay_step $added]
-  if {$added == 0} break
+  if {$added == 0 && $round >= 3} break
+  if {$added == 0} continue
   detailed_placement
   estimate_parasitics -placement
-  set delay_step [expr {[get_property [get_pins clock_delay_0/Y] arrival_max_rise] \
-    - [get_property [get_pins clock_delay_0/A] arrival_max_rise]}]
+  set step_cell [expr {$round >= 3 ? "clock_delay_$fine_first" : "clock_delay_0"}]
+  set delay_step [expr {[get_property [get_pins $step_cell/Y] arrival_max_rise] \
+    - [get_property [get_pins $step_cell/A] arrival_max_rise]}]
 }
 dict for {group range} [group_ranges] {
   lassign $range low high count

@@ -31,7 +31,7 @@ specification's sections Top pipeline, Clocks and Modes give the design, and
 
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 37,367 | trial synthesis of commit ceea100 | met in synthesis |
+| Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 36,973 (trial: 37,367) | synthesis of commit c5fbc09 (trial: ceea100) | met in synthesis |
 | Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 13.114 mW on the tree's database | `make idle-power` on run top-p12's tree | to be measured on the final database |
 | P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | | | open |
 | P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520 | `make check-chains LEVEL=xeng_top` on run top-p12 | met at placement |
