@@ -272,17 +272,23 @@ the change.
        skew that the second timing ECO round gave two egress port registers. The 64-bit
        fan-out from ``u_egress_arb.word_q`` to the port registers has no structural margin.
      - low
-     - Open. At the next synthesis of the top, ``word_q`` gets a copy for each group of data
-       bits, so that no register drives the whole bus.
-     - ``signoff`` slack at SS; runs top-e11 and top-f1 (+11.2 ps)
+     - In release 2.0's RTL the word count, the packet flags, the read pointers and the level-1
+       count are copied for each byte of ``eg_tdata``, each copy in a scope of its own, and the
+       timing ECO's skew round leaves out every register that drives an output port. Open
+       until a routed top of release 2.0 meets the egress paths at SS.
+     - ``make check-floorplan LEVEL=xeng_top`` (the copies); ``signoff`` slack at SS on the
+       routed top; runs top-e11 and top-f1 (+11.2 ps) for release 1.2
    * - P13
      - The scan chains are unbalanced: 16 tile chains of 502 flops, four top chains of 2,038
        and the fabric chain of 119. Shift time is set by the top's chains, at four times the
        tile's.
      - low
-     - Open. At the next layout of the top, more top chains, or the top's flops shared over
-       the tile chains' ports.
-     - ``make scan-shift`` (21 of 21 chains shift)
+     - Release 2.0 cuts the top's core flops into twelve chains of 519 or 520 flops, within
+       10% of the tile chain's 502, on 29 scan ports, each chain in an upright stripe from
+       the south edge and back. Open until ``make scan-shift`` passes on a routed top of
+       release 2.0.
+     - ``make check-chains LEVEL=xeng_top`` (12 chains of 519 or 520 on run top-p13, and its
+       fault cases); ``make scan-shift`` (21 of 21 chains in release 1.2)
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate

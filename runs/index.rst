@@ -639,6 +639,18 @@ Area is the standard-cell area in um2, macros aside.
      - 39,717
      - 5,623
 
+   * - top-r9
+     - 3082298
+     - top
+     - routed, 0 router violations (93 min); extracted before the timing ECO: setup -33.0 ps at SS on smp_valid's port register (the net routed round the first tile), eg_tdata port registers +1.9 ps with no skew buffer, hold -11.4 ps at FF; slew up to 751 ps on scan_en into the west strip and up to 382 ps on slice gates' clock pins; the ECO was not run to its end in this run
+     - -33.0 (extracted)
+     - -33.0
+     - -11.4 (FF)
+     - 0
+     - 0
+     - 51,780 after global route
+     - 6,907
+
 Records
 -------
 

@@ -143,25 +143,49 @@ memory's leaf copy, placed at the memory's pin, hung up to 49 um of wire on its 
 Every tree buffer is now moved to the middle of its loads, in four passes so that parents
 follow their children, and each memory's copy stands beside its leaf.
 
+With the byte selects of commit c5fbc09 the tree again stopped at the buffer limit, now in
+hold repair at the memories' data pins (4,560 endpoints, worst -95.3 ps at a level-3
+memory's ``wd_in``, 11,270 buffers added). The memories, hung on the cascade gate's small
+trees, came up to 40 ps after the slice-gated sums that write them, and the memory wants 50
+ps of hold. Fed from a buffer beside their nearest gate copy instead, they still arrived
+435 to 474 ps, against sums at 430 to 442 ps that the balancing had left up to one delay
+step (35 ps) below its target. Each memory now has a copy of its clock gate of its own
+beside its clock pin, on the nearest tap, and the balancing sets it 20 ps ahead of the
+registers. A last round with BUFx2 (a step of about 18 ps; a first guess of 8 ps made the
+regions overshoot by 40 ps) leaves each region within one such step below the target.
+
+Two regions then set the target: ``free_clock_4`` (two registers at a channel mouth, 3 um
+below the north strip, which the rule for the north taps had sent to a south tap across the
+tile row) at 469.5 ps, and the first tile's stage copy, 207 um from its south tap, at 464.2
+ps, while every other region's mean lay at or below 432.6 ps. The north taps now serve the
+20 um below the north strip too, and a point more than 150 um from its tap hangs on the
+tap's input, a buffer earlier. The target fell to 456.0 ps.
+
 .. list-table:: After the tree, placement parasitics
    :header-rows: 1
 
    * - Figure
      - Release 1.2
      - Release 2.0 (commit bdca69e)
+     - Release 2.0 (commit 3082298)
    * - Cells, cell area
      - 61,491, 8,154.5 um2
      - 58,764, 7,284.4 um2
+     - 50,428, 6,680.8 um2
    * - Setup at SS, hold at SS and FF
      - +10.3, +16.0, +9.2 ps
      - +7.3, +15.5, +9.0 ps
+     - -1.3, +14.0, -0.6 ps
    * - Top's sinks, tiles' inner sinks (SS mean arrivals)
      - 422.6 to 465.6 ps, 385.9 to 459.2 ps
      - 423.5 to 474.8 ps, 385.9 to 459.3 ps
+     - 427.5 to 468.7 ps, 385.9 to 459.3 ps
    * - Spread over both
      - 79.7 ps
      - 88.9 ps
+     - 82.8 ps
    * - Tile clock pins
+     - up to 239.7 ps
      - up to 239.7 ps
      - up to 239.7 ps
 
@@ -190,4 +214,61 @@ stripe with an equal share of the flops, runs up the stripe's west half and down
 half, and so starts and ends at the south edge (run top-p13, commit 58202e2). Its longest
 wire to a port runs along the AHB strip, which no macro crosses. ``make check-chains`` and
 ``make check-floorplan`` pass on that placement.
+
+Routing: the west strip
+-----------------------
+
+The route of commit 3082298 (run top-r9) read -119.7 ps at SS after the repair at global
+route, on the sample port's valid. Its port register sits with the integration control in
+the south of the die, 390 um from the ``smp_valid`` pin at the top of the west edge, and in a
+session of global routing alone the net from the pin's buffer at (1.2, 355.3) um to the next
+buffer at (2.2, 286.7) um had 600 um of route guides, east along the north strip, down the
+channel between the first two tiles, west under the first tile and up the west strip:
+
+::
+
+         1   94.5   22.8   36.2 1027.0 v wire1674/Y (BUFx12_ASAP7_75t_L)
+         1   23.5   84.7  801.5 1828.5 v place8309/Y (BUFx6f_ASAP7_75t_L)
+                                 -714.4   slack (VIOLATED)
+
+This is the same cause as the clock net of run top-r8: beside the first tile, between 243
+and 338 um, the west strip carries the sample pins' nets up to the port fence and the 256
+nets from the port fence down to the first tile's stage, and any other net into that part of
+the strip is routed round the tile. The pins of ``smp_valid`` and ``smp_pass`` belong on the
+west edge, but not at its top: placed at the lowest place that the pin plan allows, below
+the tile row, the same session of global routing (on placement and tree of the same commit
+with only the pins moved) read +179.1 ps on that path. It then showed the next net into the
+strip, the enable of the first tile's stage gate at (8.2, 292) um, at -1,034 ps before
+repair, with 127 fF on its last wire. Release 1.2 had the same strip and the same nets; its
+global route happened to leave these nets direct. With ``-critical_nets_percentage 10`` the
+global router's result on the valid's net was the same.
+
+The route of run top-r9 ended with no router violation after 93 minutes. Extracted, before
+the timing ECO, it read:
+
+.. list-table:: Run top-r9, routed and extracted, before the timing ECO
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup at SS, worst
+     - -33.0 ps, ``u_integ_ctrl.word_valid`` (the valid's port register, its net round the first tile)
+   * - Egress port registers, setup at SS
+     - +1.9 ps at ``eg_tdata[4]``, with no clock buffer of the skew round on any of them
+   * - Egress outputs, setup at SS
+     - +269.6 ps at ``eg_tdata[59]``
+   * - Hold at FF, worst
+     - -11.4 ps, a scan input of a level-3 sum
+   * - Slew, worst
+     - 750.8 ps at the scan enable of the first tile's stage gate and stage registers, in the
+       west strip; 382 ps at the clock pins of slice gates that share a tap with up to 25
+       other gates
+
+The ECO's first round was started on this database and not run to its end. The pins of
+``smp_valid`` and ``smp_pass`` are moved below the tile row at the commit after this run,
+which no layout has run yet. Three items stand before the next route: the west strip's
+congestion (the scan enable and the stage gate's enable, which the ECO's slew repair may or
+may not mend), the taps' fan-out to the slice gates (a buffer for each cluster of gates on a
+tap, so that no gate's clock pin sees more than the clock slew limit), and the ECO's second
+round, whose skew buffers now leave the port registers out.
 

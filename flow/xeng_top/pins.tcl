@@ -49,8 +49,16 @@ proc spread_pins {names edge from to} {
 # The port registers sit in the strip's west end, so every sample pin below the strip adds a net to the west
 # strip, which also carries the first tile's 256 sample nets. Packed into the top tenth, the port buffers and
 # their hold buffers found no room beside the pins after the clock tree.
-set sample_ports [top_ports {smp_*}]
+set sample_ports [top_ports {smp_data*}]
 spread_pins $sample_ports west [expr {$tile_y + 0.75 * $tile_height}] [expr {$die_height - 2.0}]
+
+# Sample valid and pass start on the west edge below the tile row, at the lowest place that the pin plan allows
+# Their port registers sit with the integration control in the south of the die. From the top of the west edge,
+# global routing took the valid's net 600 um round the first tile, since the west strip is full of sample nets,
+# and setup read -714 ps there.
+set control_sample_ports [top_ports {smp_pass smp_valid}]
+spread_pins $control_sample_ports west [expr {0.4 * $die_height + 1.0}] [expr {$tile_y - 2.0}]
+lappend sample_ports {*}$control_sample_ports
 
 # Egress on the east edge, level with the join strip and the memory row
 set egress_ports [top_ports {eg_*}]

@@ -14,8 +14,13 @@ each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/x
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
 own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
-release 1.2's. The checkout's top has not been built and signed off yet, so the targets
-table below still gives release 1.2's figures.
+release 1.2's, and its sign-off run passes on the checkout's RTL. The top of commit 3082298
+is routed with no router violation (run top-r9) but not finished or signed off: extracted,
+before the timing ECO, it misses setup at SS by 33.0 ps on the sample valid's port register,
+whose net global routing sent round the first tile, and its slew is over the limit on nets
+into the west strip and on slice gates' clock pins (see `runs/top_spin.rst`). The pins of
+`smp_valid` and `smp_pass` have since moved below the tile row, which no layout has run yet.
+The targets table below still gives release 1.2's figures.
 
 ## Release 2.0, in progress
 
@@ -32,9 +37,11 @@ specification's sections Top pipeline, Clocks and Modes give the design, and
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 36,973 (trial: 37,367) | synthesis of commit c5fbc09 (trial: ceea100) | met in synthesis |
-| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 13.114 mW on the tree's database | `make idle-power` on run top-p12's tree | to be measured on the final database |
-| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | | | open |
-| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520 | `make check-chains LEVEL=xeng_top` on run top-p12 | met at placement |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 13.321 mW on the tree's database, idle ratio 10.55% over the block | `make idle-power` on the tree of commit bdca69e | to be measured on the final database |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | byte copies in the RTL, held by `make check-floorplan`; skew round leaves port registers out | | open until a routed top meets them |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520 | `make check-chains LEVEL=xeng_top` on run top-p13 | met at placement; scan shift on a routed top to come |
+| Tile sign-off on the new top RTL | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed | `signoff run signoff/xeng_tile.toml` at commit 3082298 | met |
+| Top's function checks | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit c5fbc09 | met |
 
 ## Release 1.2
 
