@@ -642,7 +642,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r9
      - 3082298
      - top
-     - routed, 0 router violations (93 min); extracted before the timing ECO: setup -33.0 ps at SS on smp_valid's port register (the net routed round the first tile), eg_tdata port registers +1.9 ps with no skew buffer, hold -11.4 ps at FF; slew up to 751 ps on scan_en into the west strip and up to 382 ps on slice gates' clock pins; the ECO was not run to its end in this run
+     - routed, 0 router violations (93 min); extracted before the timing ECO: setup -33.0 ps at SS on smp_valid's port register (the net routed round the first tile), eg_tdata port registers +1.9 ps with no skew buffer, hold -11.4 ps at FF; slew up to 751 ps on scan_en into the west strip and up to 382 ps on slice gates' clock pins; the timing ECO's first round then stopped in its setup repair with GRT-0703 (no routing segment reaches a pin)
      - -33.0 (extracted)
      - -33.0
      - -11.4 (FF)

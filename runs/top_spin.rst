@@ -264,11 +264,23 @@ the timing ECO, it read:
        west strip; 382 ps at the clock pins of slice gates that share a tap with up to 25
        other gates
 
-The ECO's first round was started on this database and not run to its end. The pins of
+The ECO's first round was then run on this database. It split 16 long nets and buffered
+one clock leaf, and stopped in its setup repair with an error of the incremental global
+route, which release 1.2's ECO never met:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -33.010 |   -55387.1 |      -33.0 |     13 | u_integ_ctrl.word_valid$_SDFF_PN0_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Its cause is not yet found. The nets that the tree script made or renamed in the database
+(the gate copies of the memories and the slice gates' plain names) are the first suspects,
+since they are new in this release. The pins of
 ``smp_valid`` and ``smp_pass`` are moved below the tile row at the commit after this run,
 which no layout has run yet. Three items stand before the next route: the west strip's
 congestion (the scan enable and the stage gate's enable, which the ECO's slew repair may or
 may not mend), the taps' fan-out to the slice gates (a buffer for each cluster of gates on a
 tap, so that no gate's clock pin sees more than the clock slew limit), and the ECO's second
-round, whose skew buffers now leave the port registers out.
+round, whose skew buffers now leave the port registers out, once the first round's GRT-0703
+is understood.
 
