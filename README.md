@@ -18,7 +18,8 @@ release 1.2's, and its sign-off run passes on the checkout's RTL. The top of com
 is routed with no router violation (run top-r9) but not finished or signed off: extracted,
 before the timing ECO, it misses setup at SS by 33.0 ps on the sample valid's port register,
 whose net global routing sent round the first tile, and its slew is over the limit on nets
-into the west strip and on slice gates' clock pins (see `runs/top_spin.rst`). The pins of
+into the west strip and on slice gates' clock pins; the timing ECO's first round on it
+stopped with GRT-0703 (see `runs/top_spin.rst`). The pins of
 `smp_valid` and `smp_pass` have since moved below the tile row, which no layout has run yet.
 The targets table below still gives release 1.2's figures.
 
