@@ -324,7 +324,9 @@ north strip, one beside each channel mouth and one at the west end, for the samp
 that are fenced there. Each gate copy and each group of ungated registers hangs on its
 nearest tap, except that the north taps serve only the north strip and the 20 um below it
 and that one more than 150 um from its tap hangs on the tap's input, a region of a few
-registers far from the rest keeps a gate copy of its own, the tree builder builds only the
+registers far from the rest keeps a gate copy of its own, the gate copies on one tap are
+grouped by region and each group takes a BUFx16f of its own on the tap, so that no gate's
+clock pin shares one long tap wire with twenty others, the tree builder builds only the
 trees below them, each of its buffers is then moved to the middle of its loads, each 256x256
 macro gets a copy of its clock gate of its own beside its clock pin, aligned 20 ps ahead of
 the registers since its input pins want 50 ps of hold, and chains of BUFx4f bring every region's mean arrival within one buffer of the

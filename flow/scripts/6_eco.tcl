@@ -288,7 +288,7 @@ set_case_analysis 0 [get_ports $test_ports]
 legalize_changed $before
 split_long_nets $before
 repair_clock_leaves
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_port_paths func
 

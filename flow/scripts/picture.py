@@ -173,7 +173,7 @@ else:
         "u_cfg_cdc": "fabric",
         "u_fabric_reset": "fabric",
     }
-    clock_names = re.compile(r"^(clkbuf|clkload|clock_delay|free_clock|top_clock|tile_clock|memory_clock|u_\w+_gate\b)")
+    clock_names = re.compile(r"^(clkbuf|clkload|clock_delay|free_clock|gate_clock|top_clock|tile_clock|memory_clock|u_\w+_gate\b)")
 
     # Label macros by role and cells by the unit in their hierarchical name
     unit_of = {}

@@ -198,11 +198,14 @@ detailed_placement
 
 # Repair the enable and scan enable nets that now reach the copies
 # scan_en is held by case analysis, and repair leaves a constant net alone, so the hold is lifted meanwhile.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+proc repair_gate_enables {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
+repair_gate_enables
 puts "5_cts: clock gate copies placed, enables repaired"
 
 # Take a buffer out of its net, through the timer's netlist commands
@@ -477,6 +480,52 @@ foreach entry $ram_pins {
   $copy setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
   $copy setPlacementStatus PLACED
   puts [format "5_cts: %s on %s at (%.1f, %.1f) um" $inst_name [$copy getName] $pin_x $pin_y]
+}
+detailed_placement
+
+# Repair the enable and scan enable nets of the memories' gate copies
+# Left to the routing stage, they read up to 695 ps of slew at their scan enable pins after the tree.
+repair_gate_enables
+puts "5_cts: memory gate copies placed, enables repaired"
+estimate_parasitics -placement
+
+# Give the clock gates on each tap net a buffer of their own for each region
+# Hung straight on the taps, up to 26 gate copies shared one tap net in run top-r9, whose 117 fF left the gates'
+# clock pins at up to 382 ps of slew at SS after routing. Each region of gates now has one load on the tap.
+set feed_nets {}
+foreach net [$block getNets] {
+  if {![string match top_clock_net_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend feed_nets [$net getName]
+      break
+    }
+  }
+}
+set feed_index 0
+foreach net_name $feed_nets {
+  set gates {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend gates [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  foreach region [detach_outliers [split_region $gates] $region_reach] {
+    lassign [region_centre $region] x y
+    set feed_net gate_clock_net_$feed_index
+    add_buffer gate_clock_$feed_index $trunk_buffer $net_name $feed_net $x $y
+    foreach sink $region {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect [$block findNet $feed_net]
+    }
+    puts [format "5_cts: gate_clock_%d on %s clocks %d clock gates at (%.1f, %.1f) um" $feed_index $net_name \
+      [llength $region] $x $y]
+    incr feed_index
+  }
 }
 detailed_placement
 estimate_parasitics -placement
