@@ -650,6 +650,17 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 51,780 after global route
      - 6,907
+   * - top-r10
+     - 9c76723
+     - top
+     - from the floorplan with smp_valid and smp_pass below the tile row, a buffer for each region of gate copies on a tap, and the memories' gate enables repaired; global route with no overflow; routed with 0 router violations (74 min); extracted before the timing ECO +33.4 ps at SS and -6.6 ps hold at FF; after the ECO's first round (0 router violations) +13.9 ps and +3.4 ps; the second round's router kept 650 markers on clock nets with a non-default rule through twenty passes, and its fallback routed the 37,296 nets around them again
+     - +13.9 (extracted, first ECO round)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 47,795 after global route
+     - 6,588
 
 Records
 -------

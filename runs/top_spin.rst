@@ -273,9 +273,15 @@ route, which release 1.2's ECO never met:
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -33.010 |   -55387.1 |      -33.0 |     13 | u_integ_ctrl.word_valid$_SDFF_PN0_/D
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-Its cause is not yet found. The nets that the tree script made or renamed in the database
-(the gate copies of the memories and the slice gates' plain names) are the first suspects,
-since they are new in this release. The pins of
+The error comes from the move that takes a buffer out of a net: it merges the routes of
+the buffer's two nets under the incremental global route, and found no segment ending at a
+pin of the merged net. The ECO's later setup repairs already skip that move
+(``-skip_buffer_removal``); with the first one skipping it too (commit 9c76723), the same
+round on a copy of run top-r9's routed database ran through its repairs: setup at SS -143.5
+ps, only on ``u_integ_ctrl.word_valid``, whose net still went round the first tile; hold
++8.3 ps at SS and +8.0 ps at FF after 174 hold buffers; and the only slew misses left were
+the clock pins of slice gates, at up to 381.6 ps against 320 ps. That copy was stopped in
+its ECO routing, since with the next route beside it the machine had 6 GB left. The pins of
 ``smp_valid`` and ``smp_pass`` are moved below the tile row at the commit after this run,
 which no layout has run yet. Three items stand before the next route: the west strip's
 congestion (the scan enable and the stage gate's enable, which the ECO's slew repair may or
@@ -284,3 +290,53 @@ tap, so that no gate's clock pin sees more than the clock slew limit), and the E
 round, whose skew buffers now leave the port registers out, once the first round's GRT-0703
 is understood.
 
+
+Run top-r10
+-----------
+
+Run top-r10 is commit 9c76723 from the floorplan on: the pins of ``smp_valid`` and
+``smp_pass`` below the tile row, the tree's gate copies on each tap grouped by region with a
+BUFx16f of their own (19 such buffers, clocking 1 to 12 gates each), the memories' gate
+copies with their enable and scan enable nets repaired once they stand, and the ECO's first
+setup repair without the buffer removal move.
+
+.. list-table:: Run top-r10 up to the timing ECO, SS and FF in ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Tree, placement parasitics
+     - setup +6.4 ps, hold +10.2 ps at SS and +3.0 ps at FF, no slew or load miss; the top's
+       sinks at 417.8 to 454.3 ps and the tiles' inner sinks at 385.9 to 459.2 ps at SS
+       (73.3 ps apart; run top-r9: 82.8 ps); the tiles' clock pins at up to 239.7 ps against
+       their budget of 250 ps
+   * - Global route
+     - no overflow on any layer (usage 11.2%), setup +9.7 ps, hold +12.5 ps at SS and +8.0 ps
+       at FF after the stage's repair; one slew miss left, 1,118.8 ps at the scan enable of
+       the first tile's stage gate copy, a constant net that the stage does not repair
+   * - Detailed route
+     - 0 router violations after 74 minutes (4,467 s at eight threads); 745,906 um of wire
+   * - Extracted, before the timing ECO
+     - setup +33.4 ps at SS; hold +2.3 ps at SS and -6.6 ps at FF (TNS -45.8 ps); slew up to
+       670.7 ps at the same scan enable pin and up to 400.7 ps on the enable nets of the
+       slice gates, and no clock pin of a gate over the limit (run top-r9: 382 ps)
+   * - Timing ECO, first round, after its repair
+     - setup +14.1 ps at SS; hold +16.1 ps at SS and +8.0 ps at FF, removal met at both
+       corners; no slew miss; 425 cells added or changed (40 repair buffers, 16 long-net
+       buffers, 38 hold buffers, 226 and 28 delay cells on port paths in ``func`` and removal)
+   * - Extracted after the first round's route
+     - 0 router violations after the ECO's route of every signal net (3,630 s for the round);
+       setup +13.9 ps at SS; hold +16.0 ps at SS and +3.4 ps at FF; three slew misses, up
+       to 369.2 ps at ``place5193/A``; no register took a clock buffer of the skew round
+   * - Timing ECO, second round, after its repair
+     - setup +13.9 ps, hold +16.0 ps at SS and +8.0 ps at FF; 1 resize, 2 repair buffers and
+       18 hold buffers (25 cells changed, wires taken off 50 nets)
+
+The second round's route did not stay on its 50 nets. Its router read 765 markers on the
+first pass and kept 650 through the twentieth, none of which it worked on (no processor time
+in the later passes): 645 are spacing markers on M1 and M2 between a clock net and the power
+rails or a gate's own pins, and every one of them names a net that carries a non-default
+rule, which the tree builder gives to each tree's root nets (184 nets of 92 trees). The
+first round's router had routed those same wires with no marker in its own session. The
+route's fallback then took the wires off the 37,296 nets within 3 um of the markers and
+routed them again.
