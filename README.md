@@ -14,14 +14,13 @@ each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/x
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
 own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
-release 1.2's, and its sign-off run passes on the checkout's RTL. The top of commit 3082298
-is routed with no router violation (run top-r9) but not finished or signed off: extracted,
-before the timing ECO, it misses setup at SS by 33.0 ps on the sample valid's port register,
-whose net global routing sent round the first tile, and its slew is over the limit on nets
-into the west strip and on slice gates' clock pins; the timing ECO's first round on it
-stopped with GRT-0703 (see `runs/top_spin.rst`). The pins of
-`smp_valid` and `smp_pass` have since moved below the tile row, which no layout has run yet.
-The targets table below still gives release 1.2's figures.
+release 1.2's, and its sign-off run passes on the checkout's RTL. The top of commit 9c76723
+(run top-r10) is routed with no router violation, and after the timing ECO's first round it
+meets setup at SS by 13.9 ps and hold at FF by 3.4 ps on extracted parasitics, with no
+skew buffer on any register. The ECO's second round, which routes only its own changes,
+read 650 spacing markers on the clock trees' root nets, which carry a non-default rule and
+which the first round's router had left with no marker, and routed the nets around them
+again (see `runs/top_spin.rst`). The top of this release is not yet signed off. The targets table below still gives release 1.2's figures.
 
 ## Release 2.0, in progress
 
