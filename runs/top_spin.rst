@@ -340,3 +340,12 @@ rule, which the tree builder gives to each tree's root nets (184 nets of 92 tree
 first round's router had routed those same wires with no marker in its own session. The
 route's fallback then took the wires off the 37,296 nets within 3 um of the markers and
 routed them again.
+
+The same 650 markers, at the same places, came back after those nets were routed again
+(653 after twenty more passes), so they do not come from the first round's wires. Their
+cause in the router is not found: every one of them lies on a net with the tree builder's
+non-default rule, the routing stage and the first round routed those nets with no marker,
+and both of those route every signal net in one session. The second round was stopped
+before its fourth attempt, and now takes the wires off every signal net as the first round
+does (commit after a4a06f4), at the cost of its repair being judged on wires that the route
+then changes; in the first round that change moved setup at SS from +14.1 ps to +13.9 ps.

@@ -94,28 +94,22 @@ check_placement -verbose
 global_connect
 puts "6_eco_final: $changed cells added or changed"
 
-# Take the wires off the changed cells' nets only
-# Every other net keeps the wire that its parasitics came from.
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
+# Route every signal net again, on the global routes, as the first round does
+# Routing only the changed nets, the router of run top-r10 read 650 spacing markers on M1 and M2, each on a
+# clock tree's root net (the nets that carry the tree builder's non-default rule) against the power rails or
+# the gates' own pins, which the first round's router, routing every net, had left with none. The same 650
+# stayed through twenty passes, and again after the wires of 37,296 nets around them were taken off.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "6_eco_final: wires taken off [dict size $nets] nets"
+puts "6_eco_final: wires taken off $rerouted nets"
 
-# Route the changed nets
+# Route
 global_route -end_incremental
 route_clean 6_eco_final
 
