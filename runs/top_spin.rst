@@ -347,5 +347,32 @@ cause in the router is not found: every one of them lies on a net with the tree 
 non-default rule, the routing stage and the first round routed those nets with no marker,
 and both of those route every signal net in one session. The second round was stopped
 before its fourth attempt, and now takes the wires off every signal net as the first round
-does (commit after a4a06f4), at the cost of its repair being judged on wires that the route
+does (commit 506edb9), at the cost of its repair being judged on wires that the route
 then changes; in the first round that change moved setup at SS from +14.1 ps to +13.9 ps.
+
+With every signal net routed again, the second round's router read 16,879 markers on its
+first pass, 4 of them on M1 (against 200 when it kept the other nets' wires), and ended
+with none after its tenth pass; the round took 3,562 s. Finishing then extracted the
+final database:
+
+.. list-table:: Run top-r10, final database (commit 506edb9), extracted
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup at SS, worst
+     - +15.0 ps at ``eg_tdata[14]`` (the worst endpoint of the whole top), then +20.3 ps
+       at ``eg_tdata[13]``; ``u_integ_ctrl.word_valid`` +252.8 ps
+   * - Egress outputs, setup at SS
+     - +217.8 ps at ``eg_tvalid``
+   * - Hold, worst
+     - +15.7 ps at SS, +5.7 ps at FF
+   * - Skew buffers of the ECO
+     - none on any register
+   * - Clock sinks at SS
+     - insertion up to 462.5 ps over the top's registers and memories (flat figures over
+       the hierarchy come from ``make flat-timing``)
+
+The egress figures are from an OpenROAD session on the final database and its parasitics
+at the slow corner (``find_timing_paths`` to the D pins of the 64 ``eg_tdata`` registers);
+the sign-off run's own figures follow.
