@@ -9,7 +9,7 @@ corner (SS, 0.63 V, 100 C).
 
 ![The top by unit, placed: the four tiles along the north, the sample fan-out in the north strip
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
-each pair, and the AHB registers at the south edge (run top-r3)](runs/pictures/xeng_top_units.png)
+each pair, and the AHB registers at the south edge (run top-r10)](runs/pictures/xeng_top_units.png)
 
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
