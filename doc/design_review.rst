@@ -274,10 +274,13 @@ the change.
      - low
      - In release 2.0's RTL the word count, the packet flags, the read pointers and the level-1
        count are copied for each byte of ``eg_tdata``, each copy in a scope of its own, and the
-       timing ECO's skew round leaves out every register that drives an output port. Open
-       until a routed top of release 2.0 meets the egress paths at SS.
-     - ``make check-floorplan LEVEL=xeng_top`` (the copies); ``signoff`` slack at SS on the
-       routed top; runs top-e11 and top-f1 (+11.2 ps) for release 1.2
+       timing ECO's skew round leaves out every register that drives an output port. Closed
+       by run top-r10: on its final database, extracted, the egress port registers meet
+       setup at SS by +15.0 ps (``eg_tdata[14]``) with no clock buffer of the skew round
+       on any register, and the egress outputs by +217.8 ps.
+     - ``make check-floorplan LEVEL=xeng_top`` (the copies); run top-r10's final database
+       at SS; ``signoff`` slack on the routed top; runs top-e11 and top-f1 (+11.2 ps) for
+       release 1.2
    * - P13
      - The scan chains are unbalanced: 16 tile chains of 502 flops, four top chains of 2,038
        and the fabric chain of 119. Shift time is set by the top's chains, at four times the
@@ -285,10 +288,12 @@ the change.
      - low
      - Release 2.0 cuts the top's core flops into twelve chains of 519 or 520 flops, within
        10% of the tile chain's 502, on 29 scan ports, each chain in an upright stripe from
-       the south edge and back. Open until ``make scan-shift`` passes on a routed top of
-       release 2.0.
+       the south edge and back. Closed by run top-r10: ``make scan-shift`` passes on its
+       routed netlists, 29 of 29 chains, the longest 520 flops.
      - ``make check-chains LEVEL=xeng_top`` (12 chains of 519 or 520 on run top-p13, and its
-       fault cases); ``make scan-shift`` (21 of 21 chains in release 1.2)
+       fault cases); ``make scan-shift`` (29 of 29 chains on run top-r10; 21 of 21 in
+       release 1.2); ``make check-floorplan`` on run top-r10's final database (13 chains
+       stitched)
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate

@@ -37,11 +37,13 @@ specification's sections Top pipeline, Clocks and Modes give the design, and
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 36,973 (trial: 37,367) | synthesis of commit c5fbc09 (trial: ceea100) | met in synthesis |
-| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 13.321 mW on the tree's database, idle ratio 10.55% over the block | `make idle-power` on the tree of commit bdca69e | to be measured on the final database |
-| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | byte copies in the RTL, held by `make check-floorplan`; skew round leaves port registers out | | open until a routed top meets them |
-| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520 | `make check-chains LEVEL=xeng_top` on run top-p13 | met at placement; scan shift on a routed top to come |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 15.261 mW on the final database, idle ratio 10.61% over the block (tree of commit bdca69e: 13.321 mW) | `make idle-power` on run top-r10 (commit 506edb9) | job's ceiling met; the project's 14.5 mW bound missed, listed in `signoff/pending` (attempt 1 of 3) |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +15.0 ps at `eg_tdata[14]`, the top's worst endpoint; no skew buffer on any register; egress outputs +217.8 ps | final database of run top-r10, extracted, at SS | met |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r10 | met |
 | Tile sign-off on the new top RTL | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed | `signoff run signoff/xeng_tile.toml` at commit 3082298 | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit c5fbc09 | met |
+| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | setup +22.1 ps at SS in `func`, hold +5.6 ps at FF, every `shift` path met; clk skew 62.8 ps at SS (70.9 ps at FF), insertion 476.1 ps, memory clock pins included | `make flat-timing LEVEL=xeng_top` on tile-r9 and top-r10 | met |
+| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | all pass; SLVT 0.44% over the hierarchy; 68 slice gates on 68 enable flops; fold 5 cycles | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency`, on run top-r10 | met |
 
 ## Release 1.2
 
