@@ -653,14 +653,14 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r10
      - 9c76723
      - top
-     - from the floorplan with smp_valid and smp_pass below the tile row, a buffer for each region of gate copies on a tap, and the memories' gate enables repaired; global route with no overflow; routed with 0 router violations (74 min); extracted before the timing ECO +33.4 ps at SS and -6.6 ps hold at FF; after the ECO's first round (0 router violations) +13.9 ps and +3.4 ps; the second round's router kept 650 markers on clock nets with a non-default rule through twenty passes, and its fallback routed the 37,296 nets around them again
-     - +13.9 (extracted, first ECO round)
+     - from the floorplan with smp_valid and smp_pass below the tile row, a buffer for each region of gate copies on a tap, and the memories' gate enables repaired; global route with no overflow; routed with 0 router violations (74 min); extracted before the timing ECO +33.4 ps at SS and -6.6 ps hold at FF; after the ECO's first round (0 router violations) +13.9 ps and +3.4 ps; the second round's router kept 650 markers on clock nets with a non-default rule through twenty passes, and its fallback routed the 37,296 nets around them again to the same markers; with every net rerouted (commit 506edb9) it routed clean; final: setup +15.0 ps at SS, hold +5.7 ps at FF; SIGNOFF PASS xeng_top, 31 passed (working build); make idle-power 15.261 mW over its 14.5 mW bound
+     - +18.6 (sign-off)
      - 0
-     - +3.4 (FF)
+     - +5.7 (FF, sign-off)
      - 0
      - 0
      - 47,795 after global route
-     - 6,588
+     - 6,626
 
 Records
 -------

@@ -376,3 +376,87 @@ final database:
 The egress figures are from an OpenROAD session on the final database and its parasitics
 at the slow corner (``find_timing_paths`` to the D pins of the 64 ``eg_tdata`` registers);
 the sign-off run's own figures follow.
+
+Sign-off of run top-r10
+-----------------------
+
+``signoff run signoff/xeng_top.toml --record`` on run top-r10's final database (commit
+3625e36's flow, the database of commit 506edb9), eight threads, 07:23 to 08:07 on
+2026-12-28: **SIGNOFF PASS xeng_top, 31 passed**; not applicable: frozen, antenna, and
+record, whose 14 figures were written to ``runs/signoff.csv`` in that run and are committed
+with this record. Beside it the machine ran the project's checks on the same build, each of
+which passed except ``make idle-power`` (listed in ``signoff/pending``): ``make
+handoff-views``, ``make flat-timing LEVEL=xeng_top``, ``make check-floorplan`` on the final
+database, ``make check-withdrawn``, ``make check-vt``, ``make scan-shift``, ``make reset-x``
+on the final netlist and ``make latency``. This is the working build, not the fresh clone
+that release 2.0 needs.
+
+Before and after
+----------------
+
+Release 1.2 is commit 5e85b9f (runs top-f3, top-e11 and top-r7 of its fresh clone); release
+2.0's column is run top-r10 in the working build.
+
+.. list-table:: Top, release 1.2 against run top-r10
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run top-r10
+   * - Top's own synthesized cells (flat)
+     - 50,052 (the ECO's reference netlist)
+     - 36,973
+   * - Top's own flops
+     - 8,306
+     - 6,388
+   * - Top's standard-cell area after layout
+     - 8,348 um2
+     - 6,626 um2 (sign-off ``cell_area_um2``)
+   * - Top's own power at full load, SS
+     - 26.647 mW
+     - 15.261 mW (bound 14.5 mW missed; ceiling 23.98 mW met)
+   * - Idle power over the block
+     - 9.05% (5.885 of 65.036 mW)
+     - 10.61% (5.694 of 53.649 mW)
+   * - Setup, sign-off, worst over modes and corners
+     - +11.2 ps at SS in ``func``
+     - +18.6 ps
+   * - Hold, sign-off, worst
+     - +7.6 ps at FF
+     - +5.7 ps at FF
+   * - Flat timing at SS, ``func`` (setup, hold)
+     - +11.2 ps, +19.8 ps
+     - +22.1 ps, +15.7 ps
+   * - Flat timing at FF, ``func`` (setup, hold)
+     - +177.6 ps, +5.6 ps
+     - +194.8 ps, +5.6 ps
+   * - Flat timing in ``shift``, setup at SS and FF
+     - +743.8 ps, +864.8 ps
+     - +671.7 ps, +816.7 ps
+   * - ``clk`` skew over the hierarchy, SS and FF
+     - 77.2 ps, 63.7 ps
+     - 62.8 ps, 70.9 ps
+   * - ``clk`` insertion over the hierarchy, SS
+     - 487.3 ps
+     - 476.1 ps
+   * - Port-register skew, sign-off
+     - 26.2 ps at SS
+     - 18.3 ps
+   * - Clock slew at TT, sign-off
+     - 43.9 ps
+     - 39.3 ps
+   * - Wire length
+     - 758,632 um
+     - 748,946 um
+   * - Static IR drop, worst rail
+     - 2.17% (VSS, 15.2 mV)
+     - 2.185% (15.3 mV)
+   * - Longest scan chain
+     - 2,038 flops (four top chains)
+     - 520 flops (twelve core chains of 519 or 520)
+   * - Fold latency
+     - 6 cycles
+     - 5 cycles
+   * - Skew buffers of the timing ECO
+     - on two egress port registers
+     - none

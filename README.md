@@ -14,13 +14,12 @@ each pair, and the AHB registers at the south edge (run top-r10)](runs/pictures/
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
 own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
-release 1.2's, and its sign-off run passes on the checkout's RTL. The top of commit 9c76723
-(run top-r10) is routed with no router violation, and after the timing ECO's first round it
-meets setup at SS by 13.9 ps and hold at FF by 3.4 ps on extracted parasitics, with no
-skew buffer on any register. The ECO's second round, which routes only its own changes,
-read 650 spacing markers on the clock trees' root nets, which carry a non-default rule and
-which the first round's router had left with no marker, and routed the nets around them
-again (see `runs/top_spin.rst`). The top of this release is not yet signed off. The targets table below still gives release 1.2's figures.
+release 1.2's, and its sign-off run passes on the checkout's RTL. The top of run top-r10 (the flow
+of commit 506edb9) passes its sign-off run in the working build: SIGNOFF PASS xeng_top, 31
+passed, with flat timing and every project check passing except `make idle-power`, whose
+14.5 mW bound on the top's own full-load power it misses at 15.261 mW (listed in
+`signoff/pending`). Release 2.0 from a fresh clone has not been run yet (see
+`runs/top_spin.rst`). The targets table below still gives release 1.2's figures.
 
 ## Release 2.0, in progress
 
@@ -42,6 +41,7 @@ specification's sections Top pipeline, Clocks and Modes give the design, and
 | P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r10 | met |
 | Tile sign-off on the new top RTL | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed | `signoff run signoff/xeng_tile.toml` at commit 3082298 | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit c5fbc09 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS xeng_top, 31 passed (setup +18.6 ps, hold +5.7 ps, IR 2.185%, clock slew 39.3 ps at TT, port-register skew 18.3 ps); figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r10, working build | met in the working build; fresh clone to come |
 | Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | setup +22.1 ps at SS in `func`, hold +5.6 ps at FF, every `shift` path met; clk skew 62.8 ps at SS (70.9 ps at FF), insertion 476.1 ps, memory clock pins included | `make flat-timing LEVEL=xeng_top` on tile-r9 and top-r10 | met |
 | Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | all pass; SLVT 0.44% over the hierarchy; 68 slice gates on 68 enable flops; fold 5 cycles | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency`, on run top-r10 | met |
 
