@@ -473,7 +473,18 @@ Timing ECO
 The top's routed database goes through a scripted timing ECO before finishing, in one
 OpenROAD session. It times the routed database on parasitics extracted just before, at SS
 and FF. Each net that the repair changes loses its extracted parasitics and takes a
-placement estimate until it is routed. In ``func`` it repairs slew and capacitance (with the
+placement estimate until it is routed.
+
+Before any repair, the ECO sizes down two kinds of buffer that the routing stage leaves
+larger than their loads need, to recover power at full load. The long-wire repeaters that
+the slew repair at global route puts on the 256-bit beat and sample buses, BUFx12f and up,
+become BUFx6f. Each leaf buffer of the clock tree that clocks only registers starts at BUFx4f
+and steps up through BUFx6f, BUFx12f and BUFx16f while any of its registers sees more than
+40 ps of clock slew at SS. A leaf that also clocks a macro or a clock gate keeps the tree
+builder's BUFx16f, since the tree balances those to a set lead. The repair that follows takes back any path or slew
+that a smaller buffer breaks.
+
+In ``func`` the ECO repairs slew and capacitance (with the
 scan enable's case analysis lifted, so that the enable's own net is repaired too) and
 legalizes the new cells. Each net that a new cell drives or loads is then split wherever a
 load lies more than 80 um from its driver, with a buffer halfway, or beside the tile or SRAM

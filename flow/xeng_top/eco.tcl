@@ -39,3 +39,12 @@ proc eco_removal_view {} {
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
   set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 }
+
+# Power recovery ahead of the repair
+# Repeaters of BUFx12f and up that the routing stage's slew repair left go to BUFx6f. Clock leaves step through
+# the list until every register that they clock sees at most the target slew at the slow corner, which leaves
+# 10 ps below the leaf repair's own limit for the routes that the ECO makes.
+set eco_large_repeaters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_repeater BUFx6f_ASAP7_75t_L
+set eco_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set eco_leaf_slew 40.0

@@ -166,9 +166,10 @@ make. Choose the level with `LEVEL`:
 
 Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, `place`,
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
-in two rounds: repair on extracted parasitics in `func`, with the reset synchronizers' removal
+in two rounds: the long-wire repeaters and the clock tree's leaf buffers sized down to their
+loads, then repair on extracted parasitics in `func`, with the reset synchronizers' removal
 of `shift`, then every net routed again; and a second repair on the rerouted database's
-extracted parasitics, with only its own changes routed again. Finishing starts from its result.
+extracted parasitics, with every net routed again once more. Finishing starts from its result.
 Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
 LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
