@@ -505,7 +505,9 @@ stopped on pins that no change had touched. For that route, each side of every t
 band of routing obstruction 0.15 um wide on the layers that run along that side. The band
 keeps vias out of the last tracks beside a tile, where a wire's end would stand within the
 72 nm that M4 keeps from wide metal, and it leaves the tile's pins open, which are on M4 at
-the west and east sides and on M5 at the south side. The bands are taken off once the routes
+the west and east sides and on M5 at the south side. M6, above every tile signal pin, gets
+the band on all four sides, since a net that climbs from an M4 pin to M6 beside the east or
+west side would otherwise end its M6 wire at the tile's M6 obstruction. The bands are taken off once the routes
 are done. A pin without an access point has its net's wires taken off and the router runs
 again. Where the router ends with markers, the wires of the nets at each marker and of every
 cell and tile pin within 3 um of it are taken off, and the router runs again. Antennas are

@@ -391,6 +391,68 @@ database, ``make check-withdrawn``, ``make check-vt``, ``make scan-shift``, ``ma
 on the final netlist and ``make latency``. This is the working build, not the fresh clone
 that release 2.0 needs.
 
+Power recovery, second attempt: runs top-r11 and top-r12
+--------------------------------------------------------
+
+Run top-r10 read 15.261 mW for the top's own standard cells at full load at SS, over the
+bound of 14.5 mW. An OpenROAD session on its final database, with its parasitics and the
+full-load activity of ``make idle-power``, split that power by cell and by the name prefix
+that each flow step gives its cells. Leakage is about 0.7 mW of it; buffers and inverters
+carry 8.9 mW. The largest shares:
+
+.. list-table:: Run top-r10's final database, the top's own power at full load at SS, by cell kind
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power
+   * - Clock-tree buffers (``clkbuf``), all BUFx16f, about 700 of them leaves that clock 5 to
+       13 registers each
+     - 808
+     - 2.184 mW
+   * - Placement's buffers, BUFx2
+     - 2,792
+     - 1.858 mW
+   * - Long-wire repeaters of the routing stage's slew repair (``wire``), BUFx12f, BUFx16f
+       and BUFx24, on the 256-bit beat bus and the sample buses
+     - 551
+     - 1.848 mW
+   * - Inverters INVx1
+     - 5,313
+     - 1.052 mW
+   * - Hold buffers on register data inputs
+     - 1,978
+     - 0.809 mW
+
+Two of these are larger than their loads need. The routing stage's repair fixes 162 slew and
+84 capacitance misses on wires estimated from the global route and picks its repeaters
+from the strongest; the tree builder puts a BUFx16f at every leaf. The same session swapped
+masters on the final database and timed it on the same parasitics: the repeaters as BUFx6f
+read 14.786 mW with no slew miss; the register-only leaves sized by their load as well read
+14.008 mW (clock power 3.855 to 3.052 mW), with the top's sink arrivals at 103.0 to 468.8
+ps against 104.5 to 462.5 ps. The timing ECO's first round now makes both changes before
+its repair (commit a8eb5de), as the specification's *Timing ECO* describes.
+
+Run top-r11 is commit a8eb5de from run top-r10's routed database. Its first round sized
+544 repeaters to BUFx6f and put the leaves on BUFx4f (667), BUFx6f (30), BUFx12f (21) and
+BUFx16f (3). Extracted before the sizing: setup +33.4 ps at SS and hold -6.6 ps at FF;
+after it, on the placement estimates of the changed nets, setup +36.1 ps at SS and hold
+-7.9 ps at FF (TNS -18.1 ps); after the repair setup +16.8 ps at SS and hold +8.0 ps at FF,
+with 227 and 26 delay cells on port paths and 1,721 cells added or changed. Two earlier
+tries of the same session had stopped at the incremental global route with EST-0104, since
+a bare master swap left the changed nets without parasitics; the session now estimates
+every net again and reads the extracted parasitics back over them after the sizing.
+
+The route of every signal net ended its first pass set with one marker and then, through
+three rounds of taking the wires off the 60 to 63 nets around them, with the same two: M6
+spacing between ``dump_data[251]`` and ``dump_data[229]`` and tile 3's M6 obstruction, at
+its east side (x = 398.736 um), where those nets climb from their M4 pins. The tile bands
+were on M6's south and north sides only, since M6 runs east and west. The run stopped on
+the ECO's check that the route ends clean. M6 carries no tile signal pin (the tile's pins
+are on M4 and M5 and its M6 carries only the power straps, 1.08 um in from its sides), so
+the bands now stand on all four sides of each tile on M6 (56 bands, 48 before), and run
+top-r12 is the same first round with that change.
+
 Before and after
 ----------------
 
