@@ -661,6 +661,17 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 47,795 after global route
      - 6,626
+   * - top-r11
+     - a8eb5de
+     - top
+     - timing ECO's first round on run top-r10's routed database with the routing stage's long-wire repeaters sized to BUFx6f (544) and register-only clock leaves sized from BUFx4f by slew (667 BUFx4f, 30 BUFx6f, 21 BUFx12f, 3 BUFx16f); after its repair setup +16.8 ps at SS, hold +8.0 ps at FF, 1,721 cells changed; the route of every net kept two M6 spacing markers at tile 3's east side through four rounds and the stage stopped
+     - +16.8 (ECO estimate)
+     - 0
+     - +8.0 (FF, ECO estimate)
+     - 0
+     - 2
+     -
+     -
 
 Records
 -------
