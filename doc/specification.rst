@@ -500,14 +500,15 @@ resets' hold exceptions lifted and the ``shift`` minimum input delay, and its pi
 cells the same way. Setup is then repaired once more without removing buffers, and hold
 after it, since the hold buffers and delay cells load the nets that they join. Only new and
 resized cells are legalized, and every other cell stays where it was. Every signal net is
-then routed again from its global route, since a detailed route of the changed nets alone
-stopped on pins that no change had touched. For that route, each side of every tile gets a
+then routed again, since a detailed route of the changed nets alone stopped on pins that no
+change had touched: first globally, for every net at once as in the routing stage, and then
+in detail. With the routing stage's guides and those of the changed nets added to them
+incrementally, the router kept spacing markers through four rounds among the nets that leave
+a tile's densest pin group (run top-r11). For that route, each side of every tile gets a
 band of routing obstruction 0.15 um wide on the layers that run along that side. The band
 keeps vias out of the last tracks beside a tile, where a wire's end would stand within the
 72 nm that M4 keeps from wide metal, and it leaves the tile's pins open, which are on M4 at
-the west and east sides and on M5 at the south side. M6, above every tile signal pin, gets
-the band on all four sides, since a net that climbs from an M4 pin to M6 beside the east or
-west side would otherwise end its M6 wire at the tile's M6 obstruction. The bands are taken off once the routes
+the west and east sides and on M5 at the south side. The bands are taken off once the routes
 are done. A pin without an access point has its net's wires taken off and the router runs
 again. Where the router ends with markers, the wires of the nets at each marker and of every
 cell and tile pin within 3 um of it are taken off, and the router runs again. Antennas are
@@ -522,10 +523,13 @@ so that the port registers stay on the ordinary tree. In release 1.2 (run top-e1
 delayed two of the egress port's registers by 15 and 22 ps (design review P12); from
 release 2.0 the egress word select is copied for each byte instead. The round then repairs slew,
 setup and hold again at the same margins on those parasitics, without removing buffers,
-legalizes the changed cells, and takes the wires off the changed cells' nets only. Every
-other net keeps the wire that its parasitics came from. The changed nets are then routed
-with the same bands and the same handling of missing access points and markers, and
-finishing starts from this round's database. The tile needs no ECO.
+legalizes the changed cells, and takes the wires off every signal net. Its global route
+adds the changed nets' guides to the first round's, and every net is then routed in detail
+with the same bands and the same handling of missing access points and markers; finishing
+starts from this round's database. A detailed route of the changed nets alone, with every
+other net keeping the wire that its parasitics came from, kept 650 markers on the clock
+tree's root nets through twenty passes in run top-r10, whose cause in the router is not
+found. The tile needs no ECO.
 
 Flops, clock buffers and most logic use LVT. SLVT goes only on paths that need it, at most
 32% of cells at every level and over the hierarchy.

@@ -400,6 +400,15 @@ foreach net [$block getNets] {
 }
 puts "6_eco: wires taken off $rerouted nets"
 
+# Route every signal net globally again, as the routing stage does
+# In run top-r11, with the long-wire repeaters and clock leaves sized down, the router kept spacing markers
+# through four rounds among the dump-data nets that leave tile 3's east side just above its south-east corner,
+# on the routing stage's guides with those of the changed nets added incrementally; the routing stage's own
+# route of the same corner, on guides that its global route made for every net at once, had none.
+pin_access
+global_route -congestion_report_file $build_dir/6_eco.congestion.rpt -verbose
+puts "6_eco: every signal net routed globally again"
+
 route_clean 6_eco
 
 # Save

@@ -30,10 +30,7 @@ proc legalize_changed {before} {
 # from wide metal such as the tile's obstruction, and in runs top-e6 and top-e7 the router left such ends among
 # tile 0's west-edge sample pins through every pass. A band of routing obstruction beside each side, on the
 # layers that run along that side, moves those vias away. The tile's pins are on M4 at its west and east
-# sides and on M5 at its south side, which the bands leave open. A layer above the highest one that carries a
-# tile's signal pin gets bands on every side: in run top-r11 the router left two M6 spacing markers, which four
-# rounds did not move, where dump-data nets climbed from their M4 pins at tile 3's east edge to M6 within 40 nm
-# of the tile's M6 obstruction.
+# sides and on M5 at its south side, which the bands leave open.
 proc add_tile_bands {width} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -45,21 +42,6 @@ proc add_tile_bands {width} {
     if {[$inst getOrient] ne "R0"} {
       error "6_eco: [$inst getName] is not placed R0"
     }
-    set pin_level 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        foreach pin_box [$mpin getGeometry] {
-          set pin_layer [$pin_box getTechLayer]
-          if {$pin_layer ne "NULL" && [$pin_layer getRoutingLevel] > $pin_level} {
-            set pin_level [$pin_layer getRoutingLevel]
-          }
-        }
-      }
-    }
-    if {$pin_level == 0} {
-      error "6_eco: [$master getName] shows no signal pin on a routing layer"
-    }
     lassign [$inst getLocation] origin_x origin_y
     foreach box [$master getObstructions] {
       set layer [$box getTechLayer]
@@ -68,12 +50,7 @@ proc add_tile_bands {width} {
       set y0 [expr {$origin_y + [$box yMin]}]
       set x1 [expr {$origin_x + [$box xMax]}]
       set y1 [expr {$origin_y + [$box yMax]}]
-      if {[$layer getRoutingLevel] > $pin_level} {
-        lappend bands [odb::dbObstruction_create $block $layer [expr {$x0 - $band}] $y0 $x0 $y1]
-        lappend bands [odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $band}] $y1]
-        lappend bands [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $band}] $x1 $y0]
-        lappend bands [odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $band}]]
-      } elseif {[$layer getDirection] eq "VERTICAL"} {
+      if {[$layer getDirection] eq "VERTICAL"} {
         lappend bands [odb::dbObstruction_create $block $layer [expr {$x0 - $band}] $y0 $x0 $y1]
         lappend bands [odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $band}] $y1]
       } else {
@@ -180,7 +157,8 @@ proc route_clean {stage} {
     }
   }
   if {!$routed} {
-    error "$stage: detailed route did not finish clean"
+    write_db $build_dir/$stage.failed.odb
+    error "$stage: detailed route did not finish clean; the database is kept in $stage.failed.odb"
   }
 
   # Repair antennas on the rerouted nets
