@@ -672,6 +672,17 @@ Area is the standard-cell area in um2, macros aside.
      - 2
      -
      -
+   * - top-r12
+     - 8370e80
+     - top
+     - the same first ECO round with routing bands on all four sides of each tile on M6: the router's first pass set ended with seven markers at the bands (five at tile 3's east side, one at tile 0's), against one in run top-r11; stopped by hand in its second round of taking wires off
+     - +16.8 (ECO estimate)
+     - 0
+     - +8.0 (FF, ECO estimate)
+     - 0
+     - 7
+     -
+     -
 
 Records
 -------

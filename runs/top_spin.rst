@@ -450,8 +450,23 @@ its east side (x = 398.736 um), where those nets climb from their M4 pins. The t
 were on M6's south and north sides only, since M6 runs east and west. The run stopped on
 the ECO's check that the route ends clean. M6 carries no tile signal pin (the tile's pins
 are on M4 and M5 and its M6 carries only the power straps, 1.08 um in from its sides), so
-the bands now stand on all four sides of each tile on M6 (56 bands, 48 before), and run
-top-r12 is the same first round with that change.
+the bands were put on all four sides of each tile on M6 (56 bands, 48 before) in commit
+8370e80.
+
+Run top-r12 is that commit: the same first round, up to the same 1,721 changed cells. Its
+router ended its first pass set with seven markers in place of one, all on dump-data nets at
+the bands themselves: five at tile 3's east side between y = 157.7 and 162.5 um (M6 spacing,
+end-of-line spacing and a short with the M6 band, and M5 spacing to the M5 band at the
+tile's corner) and one at tile 0's east side. The run was stopped in its second round of
+taking wires off. The markers lie where the 64 dump-data pins of each tile leave its east
+side on M4, two M4 tracks apart over its lowest 6 um, towards their level-1 registers
+placed straight below the tile's corner; that pin group is the same in run top-r10, whose
+routing stage and ECO rounds routed it with no marker. What the sizing changed is the guides:
+the first round kept the routing stage's guides for the unchanged nets and added those of
+the changed nets incrementally. Commit 6cf6a97 takes the M6 bands back and routes every
+signal net globally again before the detailed route, as the routing stage does. The same
+session on run top-r10's routed database (every wire taken off, pin access, global route)
+took 25 s and read no overflow on any layer, with 827,675 um of global wire.
 
 Before and after
 ----------------
