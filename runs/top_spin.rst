@@ -459,7 +459,7 @@ the bands themselves: five at tile 3's east side between y = 157.7 and 162.5 um 
 end-of-line spacing and a short with the M6 band, and M5 spacing to the M5 band at the
 tile's corner) and one at tile 0's east side. The run was stopped in its second round of
 taking wires off. The markers lie where the 64 dump-data pins of each tile leave its east
-side on M4, two M4 tracks apart over its lowest 6 um, towards their level-1 registers
+side on M4, 96 nm apart over its lowest 7 um, towards their level-1 registers
 placed straight below the tile's corner; that pin group is the same in run top-r10, whose
 routing stage and ECO rounds routed it with no marker. What the sizing changed is the guides:
 the first round kept the routing stage's guides for the unchanged nets and added those of
