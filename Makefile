@@ -37,8 +37,9 @@ OPENROAD_COMMON := $(SETTINGS) flow/scripts/common.tcl
 LEVEL_PDN := flow/$(LEVEL)/pdn.tcl
 LEVEL_ROUTE := $(wildcard flow/$(LEVEL)/route.tcl)
 LEVEL_CTS := $(wildcard flow/$(LEVEL)/cts.tcl)
-# Level scripts that the floorplan does not read: the bump sources, the drop estimate and the ECO settings
-LEVEL_LATER := $(wildcard $(addprefix flow/$(LEVEL)/,bumps.tcl ir.tcl eco.tcl))
+# Level scripts that the floorplan does not read: the bump sources, the drop estimate and the ECO settings of
+# both rounds
+LEVEL_LATER := $(wildcard $(addprefix flow/$(LEVEL)/,bumps.tcl ir.tcl eco.tcl eco_final.tcl))
 LEVEL_FLOORPLAN := $(filter-out $(LEVEL_PDN) $(LEVEL_ROUTE) $(LEVEL_CTS) $(LEVEL_LATER),$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) $(SETTINGS) flow/scripts/1_synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.nonscan $(SDC) $(OPENROAD_COMMON) \
@@ -131,13 +132,14 @@ ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $
 
 # A level with ECO settings of its own gets a timing ECO on its routed database in two rounds, and finishing
 # starts from the second. The first repairs and routes every net again, the second repairs what those routes
-# changed and routes only its own changes.
+# changed and routes every net again on its guides; its own margins, if any, are in eco_final.tcl.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
+LEVEL_ECO_FINAL := $(wildcard flow/$(LEVEL)/eco_final.tcl)
 FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco_final,6_route)
 ECO_INPUTS := $(BUILD)/6_route.odb $(BACK_END_COMMON) flow/scripts/6_eco.tcl flow/scripts/eco_route.tcl \
   flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
 ECO_FINAL_INPUTS := $(BUILD)/6_eco.odb $(BACK_END_COMMON) flow/scripts/6_eco_final.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ROUTE)
+  flow/scripts/extract.tcl $(LEVEL_ECO) $(LEVEL_ECO_FINAL) $(LEVEL_ROUTE)
 FINISH_INPUTS := $(BUILD)/$(FINISH_SOURCE).odb $(BACK_END_COMMON) flow/scripts/7_finish.tcl flow/scripts/stream_gds.py
 export FINISH_SOURCE
 

@@ -683,6 +683,17 @@ Area is the standard-cell area in um2, macros aside.
      - 7
      -
      -
+   * - top-r13
+     - 6cf6a97
+     - top
+     - the first ECO round with a global route of every net before its detailed route: no overflow, 0 router violations; second round 0 router violations; final: setup +32.9 ps at SS, hold -3.3 ps at FF (level-3 sum registers to the third channel's level-3 macro), six slew misses up to 378.6 ps on INVx1 drivers of tile inputs; make idle-power 13.902 mW, under its 14.5 mW bound (run top-r10: 15.261 mW), idle ratio 10.22%; sign-off not run
+     - +32.9
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 0
+     - 748,180 after the first round
+     -
 
 Records
 -------

@@ -468,6 +468,44 @@ signal net globally again before the detailed route, as the routing stage does. 
 session on run top-r10's routed database (every wire taken off, pin access, global route)
 took 25 s and read no overflow on any layer, with 827,675 um of global wire.
 
+Run top-r13 is commit 6cf6a97 from run top-r10's routed database: the same first round up to
+its 1,721 changed cells, then a global route of every signal net (no overflow on any layer,
+usage 11.24%, M6 the fullest at 18.0%) and the detailed route, which ended with 0 router
+violations in its first pass set (3,774 s for the round, 748,180 um of wire).
+
+.. list-table:: Run top-r13, timing ECO and final database, SS and FF in ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Second round, extracted before its repair
+     - setup +29.6 ps at SS; hold +9.9 ps at SS and +0.1 ps at FF; 23 slew misses, up to
+       376.7 ps at ``_31535_/Y``, an INVx1 that drives a tile's ``tile_data`` input
+   * - Second round, after its repair
+     - setup +29.6 ps at SS; hold +15.7 ps at SS and +8.0 ps at FF; two slew misses of
+       0.5 ps and 0.01 ps (``_32026_/Y``, ``_31501_/Y``); 102 cells added or changed; every
+       signal net routed again (50,317), 0 router violations in the first pass set (3,550 s)
+   * - Final database, extracted
+     - setup +32.9 ps at SS; hold +16.6 ps at SS and **-3.3 ps at FF** (TNS -6.4 ps), from
+       the third fold channel's level-3 sum registers into its level-3 macro's data inputs;
+       **six slew misses**, up to 378.6 ps at ``_31538_/Y`` and 329.4 ps at ``_31501_/Y``,
+       each an INVx1 driving a ``tile_data`` net to a tile's input; the top's clock sinks at
+       98.5 to 448.3 ps at SS, insertion up to 483.5 ps
+   * - ``make idle-power``
+     - **13.902 mW** for the top's own cells at full load at SS (sequential 3.699,
+       combinational 7.253, clock 2.950), against 15.261 mW in run top-r10 and the bound of
+       14.5 mW: PASS; idle 5.344 of 52.291 mW over the block, 10.22% (limit 15%)
+
+The power bound is met, with the clock power 0.905 mW and the combinational power 0.461 mW
+below run top-r10's. The final database misses hold at FF and the slew limit, which the
+sign-off command's timing and electrical checks hold at 0 ps and 320 ps, so its sign-off was
+not run. The second round's repair is judged on the first round's wires, and its route of
+every net then moves them: hold at FF by -11.3 ps, where run top-r10 moved it by -2.3 ps,
+and the slew of ``_31501_``, just repaired, by +9.4 ps over the limit; ``_31538_`` was not
+among the misses before the route. The second round now has margins of its own (hold 15 ps,
+slew and capacitance 20% under their limits, in the top's second-round settings); run
+top-r14 is that round again on run top-r13's first-round database.
+
 Before and after
 ----------------
 

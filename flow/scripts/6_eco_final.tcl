@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
+if {[file exists flow/$level/eco_final.tcl]} {
+  source flow/$level/eco_final.tcl
+}
 
 # Parasitics extracted from the ECO's routes at both corners
 # The ECO routes every net again, so each net's wire differs from the one it was repaired on. In run top-e8 the
