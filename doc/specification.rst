@@ -522,7 +522,10 @@ buffer of its own ahead of its clock pin. A register that drives an output port 
 so that the port registers stay on the ordinary tree. In release 1.2 (run top-e11) this round
 delayed two of the egress port's registers by 15 and 22 ps (design review P12); from
 release 2.0 the egress word select is copied for each byte instead. The round then repairs slew,
-setup and hold again at the same margins on those parasitics, without removing buffers,
+setup and hold again on those parasitics, without removing buffers, at margins of its own:
+setup to 10 ps as in the first round, hold to 15 ps and slew and capacitance to 20% under
+their limits, since its own route moves what it repaired (in run top-r13, hold at FF from
++8.0 ps to -3.3 ps and one tile input driver's slew from under 320 ps to 329.4 ps). It then
 legalizes the changed cells, and takes the wires off every signal net. Its global route
 adds the changed nets' guides to the first round's, and every net is then routed in detail
 with the same bands and the same handling of missing access points and markers; finishing
