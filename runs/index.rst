@@ -694,6 +694,17 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 748,180 after the first round
      -
+   * - top-r14
+     - 3798e85
+     - top
+     - the timing ECO's second round again on run top-r13's first-round database, with its own margins (hold 15 ps, slew and capacitance 20%): 0 router violations; final: setup +21.4 ps at SS at eg_tdata[13] with no skew buffer, hold +4.8 ps at FF, no slew miss; make idle-power 14.123 mW under its 14.5 mW bound, idle ratio 10.25%; SIGNOFF PASS xeng_top, 31 passed (working build); flat timing and every project check pass
+     - +22.3 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 6,585
 
 Records
 -------

@@ -13,16 +13,16 @@ xeng_tile,synth_cells,20009
 xeng_tile,timed_endpoints,9360
 xeng_tile,wire_length_um,127639
 xeng_top,bench_cmacs_per_cycle,64
-xeng_top,cell_area_um2,6626.01
+xeng_top,cell_area_um2,6584.97
 xeng_top,core_area_um2,152194
 xeng_top,die_area_um2,153891
 xeng_top,excepted_endpoints,448
 xeng_top,exceptions,8
-xeng_top,hold_slack_ns,0.005663
+xeng_top,hold_slack_ns,0.004793
 xeng_top,max_delays_ns,1
 xeng_top,period_ns,1
-xeng_top,power_mw,290.058
-xeng_top,setup_slack_ns,0.018622
+xeng_top,power_mw,288.695
+xeng_top,setup_slack_ns,0.022321
 xeng_top,synth_cells,36973
 xeng_top,timed_endpoints,32309
-xeng_top,wire_length_um,748946
+xeng_top,wire_length_um,753684

@@ -506,72 +506,138 @@ among the misses before the route. The second round now has margins of its own (
 slew and capacitance 20% under their limits, in the top's second-round settings); run
 top-r14 is that round again on run top-r13's first-round database.
 
+Run top-r14 is commit 3798e85: run top-r13's first-round database, and the second round with
+its own margins. Its repair found 150 slew and capacitance misses at 20% under the limits
+(51 cells resized, 63 buffers) and 2,260 endpoints under 15 ps of hold at FF; the final
+netlist has 8,391 hold buffers against 6,216 in run top-r13. The round's route of every
+signal net ended with 0 router violations in its first pass set (3,596 s).
+
+.. list-table:: Run top-r14, second round and final database, SS and FF in ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Second round, after its repair
+     - setup +29.6 ps at SS; hold +19.1 ps at SS and +15.0 ps at FF; no slew or
+       capacitance miss
+   * - Final database, extracted
+     - setup +21.4 ps at SS at ``eg_tdata[13]``, the top's worst endpoint, with no clock
+       buffer of the skew round on any register; egress outputs +164.7 ps at ``eg_tvalid``;
+       hold +19.6 ps at SS and +4.8 ps at FF; no slew miss; the top's clock sinks at 98.5 to
+       447.1 ps at SS, insertion up to 482.4 ps
+   * - ``make idle-power``
+     - **14.123 mW** for the top's own cells at full load at SS (sequential 3.721,
+       combinational 7.450, clock 2.952): PASS against the 14.5 mW bound; idle 5.381 of
+       52.512 mW over the block, 10.25% (limit 15%)
+
+The egress figures are from an OpenROAD session on the final database and its parasitics
+(the slack of the 64 ``eg_tdata`` registers' D pins and of the ``eg_*`` outputs). The
+wider hold margin cost 0.221 mW of the 1.359 mW that the sizing recovered.
+
+Sign-off of run top-r14
+-----------------------
+
+``signoff run signoff/xeng_top.toml --record`` on run top-r14's final database (commit
+3798e85), eight threads, 19:31 to 20:17 on 2026-12-28: **SIGNOFF PASS xeng_top, 31
+passed**; not applicable: frozen, antenna, and record, whose 14 figures were written to
+``runs/signoff.csv`` in that run and are committed with this record (setup +22.3 ps, hold
++4.8 ps, cell area 6,585 um2, wire 753,684 um; IR drop 2.025%, clock slew 38.4 ps at TT and
+port-register skew 25.4 ps from its report). Beside it the machine ran the project's checks
+on the same build, and each passed: ``make idle-power``, ``make flat-timing
+LEVEL=xeng_top``, ``make check-floorplan`` on the placed and on the final database (13
+chains stitched, 68 slice gates), ``make check-withdrawn``, ``make check-vt`` (SLVT 0.43%
+over the hierarchy), ``make scan-shift`` (29 chains), ``make reset-x`` on the final
+netlist, ``make latency`` (fold 5 cycles, level-1 update 4) and ``make handoff-views`` (22
+views, manifest check passed). This is the working build, not the fresh clone that release
+2.0 needs.
+
 Before and after
 ----------------
 
-Release 1.2 is commit 5e85b9f (runs top-f3, top-e11 and top-r7 of its fresh clone); release
-2.0's column is run top-r10 in the working build.
+Release 1.2 is commit 5e85b9f (runs top-f3, top-e11 and top-r7 of its fresh clone). Runs
+top-r10 and top-r14 are in the working build; run top-r14, with the power recovery of the
+timing ECO, is what release 2.0 is to rebuild.
 
-.. list-table:: Top, release 1.2 against run top-r10
+.. list-table:: Top, release 1.2 against runs top-r10 and top-r14
    :header-rows: 1
 
    * - Figure
      - Release 1.2
      - Run top-r10
+     - Run top-r14
    * - Top's own synthesized cells (flat)
      - 50,052 (the ECO's reference netlist)
+     - 36,973
      - 36,973
    * - Top's own flops
      - 8,306
      - 6,388
+     - 6,388
    * - Top's standard-cell area after layout
      - 8,348 um2
      - 6,626 um2 (sign-off ``cell_area_um2``)
+     - 6,585 um2 (sign-off ``cell_area_um2``)
    * - Top's own power at full load, SS
      - 26.647 mW
      - 15.261 mW (bound 14.5 mW missed; ceiling 23.98 mW met)
+     - 14.123 mW (bound 14.5 mW met)
    * - Idle power over the block
      - 9.05% (5.885 of 65.036 mW)
      - 10.61% (5.694 of 53.649 mW)
+     - 10.25% (5.381 of 52.512 mW)
    * - Setup, sign-off, worst over modes and corners
      - +11.2 ps at SS in ``func``
      - +18.6 ps
+     - +22.3 ps
    * - Hold, sign-off, worst
      - +7.6 ps at FF
      - +5.7 ps at FF
+     - +4.8 ps at FF
    * - Flat timing at SS, ``func`` (setup, hold)
      - +11.2 ps, +19.8 ps
      - +22.1 ps, +15.7 ps
+     - +22.1 ps, +17.5 ps
    * - Flat timing at FF, ``func`` (setup, hold)
      - +177.6 ps, +5.6 ps
      - +194.8 ps, +5.6 ps
+     - +196.6 ps, +4.8 ps
    * - Flat timing in ``shift``, setup at SS and FF
      - +743.8 ps, +864.8 ps
      - +671.7 ps, +816.7 ps
+     - +664.8 ps, +813.3 ps
    * - ``clk`` skew over the hierarchy, SS and FF
      - 77.2 ps, 63.7 ps
      - 62.8 ps, 70.9 ps
+     - 72.2 ps, 60.9 ps
    * - ``clk`` insertion over the hierarchy, SS
      - 487.3 ps
      - 476.1 ps
+     - 482.4 ps
    * - Port-register skew, sign-off
      - 26.2 ps at SS
      - 18.3 ps
+     - 25.4 ps
    * - Clock slew at TT, sign-off
      - 43.9 ps
      - 39.3 ps
+     - 38.4 ps
    * - Wire length
      - 758,632 um
      - 748,946 um
+     - 753,684 um
    * - Static IR drop, worst rail
      - 2.17% (VSS, 15.2 mV)
      - 2.185% (15.3 mV)
+     - 2.025% (14.2 mV)
    * - Longest scan chain
      - 2,038 flops (four top chains)
      - 520 flops (twelve core chains of 519 or 520)
+     - 520 flops (the same chains)
    * - Fold latency
      - 6 cycles
      - 5 cycles
+     - 5 cycles
    * - Skew buffers of the timing ECO
      - on two egress port registers
+     - none
      - none
