@@ -532,7 +532,7 @@ signal net ended with 0 router violations in its first pass set (3,596 s).
 
 The egress figures are from an OpenROAD session on the final database and its parasitics
 (the slack of the 64 ``eg_tdata`` registers' D pins and of the ``eg_*`` outputs). The
-wider hold margin cost 0.221 mW of the 1.359 mW that the sizing recovered.
+wider margins of the second round cost 0.221 mW of the 1.359 mW that the sizing recovered.
 
 Sign-off of run top-r14
 -----------------------
@@ -550,6 +550,10 @@ over the hierarchy), ``make scan-shift`` (29 chains), ``make reset-x`` on the fi
 netlist, ``make latency`` (fold 5 cycles, level-1 update 4) and ``make handoff-views`` (22
 views, manifest check passed). This is the working build, not the fresh clone that release
 2.0 needs.
+
+``make pictures`` on run top-r14 wrote the final and by-unit pictures of the top and the
+tile byte for byte as committed from run top-r10: at their scale the resized buffers and the
+added hold buffers do not show.
 
 Before and after
 ----------------

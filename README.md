@@ -9,16 +9,15 @@ corner (SS, 0.63 V, 100 C).
 
 ![The top by unit, placed: the four tiles along the north, the sample fan-out in the north strip
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
-each pair, and the AHB registers at the south edge (run top-r10)](runs/pictures/xeng_top_units.png)
+each pair, and the AHB registers at the south edge (run top-r14)](runs/pictures/xeng_top_units.png)
 
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
 own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
-release 1.2's, and its sign-off run passes on the checkout's RTL. The top of run top-r10 (the flow
-of commit 506edb9) passes its sign-off run in the working build: SIGNOFF PASS xeng_top, 31
-passed, with flat timing and every project check passing except `make idle-power`, whose
-14.5 mW bound on the top's own full-load power it misses at 15.261 mW (listed in
-`signoff/pending`). Release 2.0 from a fresh clone has not been run yet (see
+release 1.2's, and its sign-off run passes on the checkout's RTL. The top of run top-r14 (the flow
+of commit 3798e85) passes its sign-off run in the working build: SIGNOFF PASS xeng_top, 31
+passed, with flat timing and every project check passing, `make idle-power` included (14.123
+mW against its 14.5 mW bound). Release 2.0 from a fresh clone has not been run yet (see
 `runs/top_spin.rst`). The targets table below still gives release 1.2's figures.
 
 ## Release 2.0, in progress
@@ -36,14 +35,14 @@ specification's sections Top pipeline, Clocks and Modes give the design, and
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 36,973 (trial: 37,367) | synthesis of commit c5fbc09 (trial: ceea100) | met in synthesis |
-| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 15.261 mW on the final database, idle ratio 10.61% over the block (tree of commit bdca69e: 13.321 mW) | `make idle-power` on run top-r10 (commit 506edb9) | job's ceiling met; the project's 14.5 mW bound missed, listed in `signoff/pending` (attempt 1 of 3) |
-| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +15.0 ps at `eg_tdata[14]`, the top's worst endpoint; no skew buffer on any register; egress outputs +217.8 ps | final database of run top-r10, extracted, at SS | met |
-| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r10 | met |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 14.123 mW on the final database, idle ratio 10.25% over the block (run top-r10, before the timing ECO sized its long-wire repeaters and clock leaves down: 15.261 mW) | `make idle-power` on run top-r14 (commit 3798e85) | met, at the second attempt |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +21.4 ps at `eg_tdata[13]`, the top's worst endpoint; no skew buffer on any register; egress outputs +164.7 ps | final database of run top-r14, extracted, at SS | met |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met |
 | Tile sign-off on the new top RTL | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed | `signoff run signoff/xeng_tile.toml` at commit 3082298 | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit c5fbc09 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS xeng_top, 31 passed (setup +18.6 ps, hold +5.7 ps, IR 2.185%, clock slew 39.3 ps at TT, port-register skew 18.3 ps); figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r10, working build | met in the working build; fresh clone to come |
-| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | setup +22.1 ps at SS in `func`, hold +5.6 ps at FF, every `shift` path met; clk skew 62.8 ps at SS (70.9 ps at FF), insertion 476.1 ps, memory clock pins included | `make flat-timing LEVEL=xeng_top` on tile-r9 and top-r10 | met |
-| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | all pass; SLVT 0.44% over the hierarchy; 68 slice gates on 68 enable flops; fold 5 cycles | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency`, on run top-r10 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps, IR 2.025%, clock slew 38.4 ps at TT, port-register skew 25.4 ps); figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | met in the working build; fresh clone to come |
+| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, every `shift` path met; clk skew 72.2 ps at SS (60.9 ps at FF), insertion 482.4 ps, memory clock pins included | `make flat-timing LEVEL=xeng_top` on tile-r9 and top-r14 | met |
+| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | all pass; SLVT 0.43% over the hierarchy; 68 slice gates on 68 enable flops; fold 5 cycles | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency`, on run top-r14 | met |
 
 ## Release 1.2
 
@@ -168,8 +167,9 @@ Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, 
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
 in two rounds: the long-wire repeaters and the clock tree's leaf buffers sized down to their
 loads, then repair on extracted parasitics in `func`, with the reset synchronizers' removal
-of `shift`, then every net routed again; and a second repair on the rerouted database's
-extracted parasitics, with every net routed again once more. Finishing starts from its result.
+of `shift`, then every net routed again, globally and in detail; and a second repair, at
+wider hold, slew and capacitance margins, on the rerouted database's extracted parasitics,
+with every net routed again once more. Finishing starts from its result.
 Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
 LEF, Liberty at SS, TT and FF, SPEF for each corner and the SDC of `func` and `shift` into
