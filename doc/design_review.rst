@@ -8,7 +8,7 @@ names the test or run that covers the finding. Findings D1 to D3 came later, fro
 bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
 P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run of run
 top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11. P12 and P13 came from reading
-release 1.1. E1 to E8 came from a review of the functional ECO that fixes P11, made before
+release 1.1, and P14 and P15 from runs top-r10 to top-r14 of release 2.0's top. E1 to E8 came from a review of the functional ECO that fixes P11, made before
 its layout by a reader who had the requirements, *Interface* and the ECO's plan, and from
 the benches written for that ECO. S1 came from reading release 1.2's synthesis, and R2-1 to
 R2-6 from a review of the top spin for release 2.0 (the fold pipeline without data
@@ -277,9 +277,10 @@ the change.
        timing ECO's skew round leaves out every register that drives an output port. Closed
        by run top-r10: on its final database, extracted, the egress port registers meet
        setup at SS by +15.0 ps (``eg_tdata[14]``) with no clock buffer of the skew round
-       on any register, and the egress outputs by +217.8 ps.
-     - ``make check-floorplan LEVEL=xeng_top`` (the copies); run top-r10's final database
-       at SS; ``signoff`` slack on the routed top; runs top-e11 and top-f1 (+11.2 ps) for
+       on any register, and the egress outputs by +217.8 ps; run top-r14, with the power
+       recovery, by +21.4 ps (``eg_tdata[13]``), again with no skew buffer.
+     - ``make check-floorplan LEVEL=xeng_top`` (the copies); the final databases of runs
+       top-r10 and top-r14 at SS; ``signoff`` slack on the routed top; runs top-e11 and top-f1 (+11.2 ps) for
        release 1.2
    * - P13
      - The scan chains are unbalanced: 16 tile chains of 502 flops, four top chains of 2,038
@@ -291,9 +292,31 @@ the change.
        the south edge and back. Closed by run top-r10: ``make scan-shift`` passes on its
        routed netlists, 29 of 29 chains, the longest 520 flops.
      - ``make check-chains LEVEL=xeng_top`` (12 chains of 519 or 520 on run top-p13, and its
-       fault cases); ``make scan-shift`` (29 of 29 chains on run top-r10; 21 of 21 in
-       release 1.2); ``make check-floorplan`` on run top-r10's final database (13 chains
-       stitched)
+       fault cases); ``make scan-shift`` (29 of 29 chains on runs top-r10 and top-r14; 21
+       of 21 in release 1.2); ``make check-floorplan`` on the final databases of runs
+       top-r10 and top-r14 (13 chains stitched)
+   * - P14
+     - The top of run top-r10 drew 15.261 mW at full load at SS, over the 14.5 mW bound: its
+       808 clock-tree buffers were all BUFx16f, about 700 of them leaves clocking 5 to 13
+       registers (2.18 mW), and the routing stage's slew repair had put 551 repeaters of
+       BUFx12f and up on the beat and sample buses (1.85 mW).
+     - medium
+     - The timing ECO's first round sizes those repeaters to BUFx6f and each register-only
+       leaf to the smallest buffer that keeps its registers within 40 ps of clock slew at SS,
+       before its repair.
+     - ``make idle-power`` (14.123 mW on run top-r14); ``signoff`` clocks and electrical;
+       ``make flat-timing`` (skew 72.2 ps, insertion 482.4 ps on run top-r14)
+   * - P15
+     - With the sizing, the ECO's route of every net on the routing stage's guides, with the
+       changed nets' guides added incrementally, kept spacing markers among the dump-data
+       nets at tile 3's south-east pin group through four rounds (run top-r11); bands on M6
+       made seven (run top-r12). Then the second round's route moved hold at FF from +8.0 ps
+       to -3.3 ps and a tile input driver over the 320 ps slew limit (run top-r13).
+     - medium
+     - The first round routes every net globally again before the detailed route; the second
+       round repairs hold to 15 ps and slew and capacitance to 20% under their limits.
+     - Runs top-r13 (0 router markers in both rounds) and top-r14 (hold +4.8 ps at FF, no
+       slew miss); ``signoff`` routing, slack and electrical
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate
