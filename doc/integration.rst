@@ -215,7 +215,7 @@ A full load or unload takes as many shift cycles as the longest chain, at most 5
 chain of odd length delivers its input inverted. Synchronizer flops are in no chain. The
 top's chains are stitched by location in the layout, so their lengths can change at each
 placement of the top, and ``make check-chains LEVEL=xeng_top`` fails any core chain
-outside the band in the table. In the working build of run top-r10, ``make scan-shift``
+outside the band in the table. In the working builds of runs top-r10 and top-r14, ``make scan-shift``
 shifted all 29 chains of release 2.0 correctly on the routed netlists; release 2.0's fresh
 clone has not run it yet. Release 1.2's 21 chains all shifted correctly
 on the routed netlists of runs tile-r8 and top-r6. No capture cycle and no test patterns
