@@ -25,9 +25,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The macros come with a typical view only, so they take 10% either way.
+# The macros come with a typical view only, so they take 10% toward pessimism: their delays 0.90 early and 1.10
+# late, and their setup and hold requirements 1.10 (-cell_check takes its early factor for hold and its late one
+# for setup).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # Test pins
 # Both pins are static in each mode: 0 in func, and 1 in shift, where the root gate is held open and every flop shifts.

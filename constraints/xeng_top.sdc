@@ -30,10 +30,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The level-2 and level-3 macros come with a typical view only, so they take 10% either way.
-# The tiles have a view at each corner and keep the 5% above.
+# The level-2 and level-3 macros come with a typical view only, so they take 10% toward pessimism: their delays
+# 0.90 early and 1.10 late, and their setup and hold requirements 1.10 (-cell_check takes its early factor for
+# hold and its late one for setup). The tiles have a view at each corner and keep the 5% above.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
 
 # Test pins
 # Both pins are static in each mode: 0 in func, and 1 in shift, where the gates are held open and the reset synchronizers bypassed.
@@ -90,7 +93,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$fabric -min 0 $fabric_chain_outputs
 
   # Core reset
-  # rst_n enters only its reset_sync, whose first two flops take it asynchronously; it gets the crossing bound and no hold check.
+  # rst_n enters its reset_sync, whose first two flops take it asynchronously, and gets the crossing bound there.
+  # It also holds eg_tvalid low through one gate, as AXI4-Stream requires during reset. It falls at or before the
+  # first clk edge at which it is low and must reach the sink by the next edge, so the same bound, less the egress
+  # output budget, leaves that path 500 ps inside the block. Its rise does not reach eg_tvalid, which the
+  # synchronized reset has cleared by then. Neither path has a hold check: the pin is asynchronous to clk, so
+  # whatever the delay its fall may reach the sink at either of two edges, and the sink is in reset from it.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 

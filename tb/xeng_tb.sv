@@ -557,9 +557,9 @@ module xeng_tb;
       drop_pending = 0;
     end
 
-    // Expect eg_tvalid low from 4 cycles after rst_n falls, power-up included, until the core can take
-    // words again, since no new data can be ready before then
-    if ((!rst_n || cycle <= rst_rise_cycle + IGNORED_AFTER_RESET) && cycle >= rst_fall_cycle + 4
+    // Expect eg_tvalid low from the first clock edge after rst_n falls, as AXI4-Stream requires during reset,
+    // power-up included, and after reset until the core can take words again, since no new data can be ready before then
+    if ((!rst_n || cycle <= rst_rise_cycle + IGNORED_AFTER_RESET) && cycle >= rst_fall_cycle + 1
         && eg_tvalid !== 1'b0) begin
       bench_error($sformatf("eg_tvalid high %0d cycles after rst_n fell", cycle - rst_fall_cycle));
     end

@@ -54,9 +54,11 @@ set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# The tile's memories have a typical view only, and take the tile constraints' 10% either way.
+# The tile's memories have a typical view only, and take the tile constraints' 10% toward pessimism on delays and checks.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # Clock arrival at a sink's rising edge, {earliest latest} in ps
 proc rise_arrival {pin} {

@@ -3,6 +3,7 @@ module egress_arb (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,
   input  logic         scan_en,
   input  logic         level1_announce,
   input  logic [255:0] level1_beat,
@@ -235,7 +236,9 @@ module egress_arb (
   assign eg_tdata = tdata_q;
   assign eg_tuser = tuser_q;
   assign eg_tlast = tlast_q;
-  assign eg_tvalid = tvalid_q;
+  // Hold the valid low while the rst_n port is low, as AXI4-Stream requires during reset. The synchronized
+  // reset cannot serve here, since it clears tvalid_q only at the third clk edge after the port falls.
+  assign eg_tvalid = tvalid_q && rst_port_n;
 
   assign busy = tvalid_q || level1_count_q != 2'd0 || level3_count_q != 2'd0
              || level1_load_q != '0 || level3_load_q != '0;

@@ -324,6 +324,7 @@ module xeng_top (
     .clk             (clk),
     .gated_clk       (egress_clk),
     .rst_n           (core_rst_n),
+    .rst_port_n      (rst_n),
     .scan_en         (scan_en),
     .level1_announce (level1_announce),
     .level1_beat     (level1_beat),
