@@ -153,17 +153,23 @@ by ``BUFx2_ASAP7_75t_L`` and each output drives 5 fF.
      - ``hclk``
      - 800 ps
      - 2.0 ns
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - none
-     - 1.0 ns to the reset synchronizer, no hold check
-     - 2.0 ns, on ``clk`` and ``hclk`` respectively
+     - 1.0 ns to the reset synchronizer, and to ``eg_tvalid`` with the egress output
+       budget of 500 ps within it, no hold check
+     - 2.0 ns on ``clk``
+   * - ``hresetn``
+     - ``hclk``
+     - 1.8 ns, hold checked to ``ahb_hreadyout`` and not into its synchronizer's first two
+       flops
+     - 2.0 ns on ``hclk``
    * - ``scan_en``, ``test_mode``
      - none
      - held at 0
      - held at 1, 2.0 ns on ``clk``
 
-The sample, egress, AHB and ``shift`` budgets and the 1.0 ns reset bound are limits of the
-specification. The scan ports carry nothing in ``func``, and the block's own constraints
+The sample, egress, AHB and ``shift`` budgets and the 1.0 ns bound on ``rst_n`` are limits
+of the specification. The scan ports carry nothing in ``func``, and the block's own constraints
 time them there at a fifth of their clock's period. Inside the block the constraints take 30 ps of setup uncertainty on
 ``clk``, 100 ps on ``hclk`` and 8 ps of hold uncertainty on both.
 
@@ -333,7 +339,8 @@ Estimates and partial checks
 The kit's SRAM models have a typical timing view only. Every figure on a path through an
 SRAM at SS or FF is therefore an estimate: the tile's bank add, the level-2 and level-3
 reads and writes, and the arcs of the timing views that contain them. The constraints
-derate the SRAMs by 10% either way. SRAM power is only what their Liberty views state, and
+derate the SRAMs' delays by 10% either way and add 10% to their setup and hold
+requirements. SRAM power is only what their Liberty views state, and
 the drop analysis counts 2 mW for each 256x64 and 6 mW for each 256x256, so the power
 figures and the drops above are estimates too.
 

@@ -27,7 +27,7 @@ Top-level ports
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low
+     - Core reset, active low. ``eg_tvalid`` follows it through one gate.
    * - ``hresetn``
      - in
      - async, ``hclk``
@@ -206,7 +206,7 @@ packets follow the dump that ends it.
 
 If the sink holds ``eg_tready`` low long enough, the level-1 dump stops, and the next
 integration ends late (``LATE``). If a level-3 drain is still under way when the first
-fold of the next level-3 integration reaches a word that has not been sent yet, that fold
+fold of the next level-3 integration reaches a word that the drain has not read yet, that fold
 waits and the sticky ``DRAIN_LATE`` bit is set. Both delay data and never drop it.
 
 ``eg_tvalid`` is low while the core is in reset and after it, until new data is ready.
@@ -263,12 +263,12 @@ them are ignored.
      - ``L1_LEN``
      - RW
      - 5
-     - bits 15:0, passes in a level-1 integration. A value below 5 is stored as 5.
+     - bits 15:0, passes in a level-1 integration. A value below 5 in bits 15:0 is stored as 5.
    * - 0x008
      - ``L3_LEN``
      - RW
      - 1
-     - bits 15:0, level-2 integrations in a level-3 integration. 0 is stored as 1.
+     - bits 15:0, level-2 integrations in a level-3 integration. 0 in bits 15:0 is stored as 1.
    * - 0x00C
      - ``STATUS``
      - RO, W1C
@@ -328,6 +328,10 @@ stops whether or not samples still arrive.
 When idle, the core's datapath clocks are stopped by clock gates. The next start begins
 fresh integrations at all three levels, and no earlier sum is added to them.
 
+Writing ``ENABLE`` to 0 while the core is armed disarms it. A pass start in the same
+cycles may still start the core, which then stops at once with nothing to send, so
+``RUNNING`` can read 1 up to 6 ``hclk`` cycles after the write.
+
 Writing ``ENABLE`` to 1 again before ``RUNNING`` has fallen does not cancel the stop. The core
 finishes it and then starts at the first pass start after it is idle.
 
@@ -363,12 +367,20 @@ Both clocks run during reset. Each reset must be held low for its minimum length
      - 8 ``hclk`` cycles
      - Resets the registers to their reset values, so ``ENABLE`` falls and the core stops as
        after a write of 0. The core's sticky bits and counts are kept and can be read again
-       once the next snapshot arrives. A handshake under way completes correctly.
+       once the next snapshot arrives. ``RUNNING``, ``LATE``, ``DRAIN_LATE`` and
+       ``FRAME_ERR`` read 0 until 6 ``hclk`` cycles after ``hresetn`` rises. A handshake
+       under way completes correctly.
 
 Both may be asserted together or in any order, in any cycle, also in mid-traffic.
 
-The core ignores samples from the cycle in which ``rst_n`` falls until 16 cycles after it
-rises. ``eg_tvalid`` is low from at most 4 cycles after ``rst_n`` falls until after reset.
+The core ignores samples from the cycle in which ``rst_n`` falls until it rises. Words in
+the first 16 cycles after ``rst_n`` rises are ignored, and one in the 17th may or may not be
+taken, because the release passes through a synchronizer.
+
+``eg_tvalid`` is low while ``rst_n`` is low and after reset until new data is ready. It
+follows the ``rst_n`` port through one gate and reaches the sink within one ``clk`` period of
+the fall, so a word can still be transferred only at the first ``clk`` edge at which
+``rst_n`` is low.
 
 ``ahb_hreadyout`` is high in every ``hclk`` cycle while ``hresetn`` is low, from the first,
 whatever state the port powered up in. It follows ``hresetn`` through one gate, so
@@ -386,8 +398,10 @@ data phase and completes the transfer once they leave reset, at most 6 ``hclk`` 
 A master must keep ``ahb_htrans`` at IDLE while ``hresetn`` is low. A transfer that is
 started anyway completes with OKAY. If its address phase is sampled at the last ``hclk``
 edge at which ``hresetn`` is low, it is held and completed as a transfer in the first cycle
-after reset. Otherwise it ends while ``hresetn`` is low and has no effect, and a read returns 0 or
-a register's reset value.
+after reset. Otherwise it ends while ``hresetn`` is low. A write sampled at the first such edge still
+takes effect, and a read sampled at the first or second returns the value from before the
+reset, because the registers enter reset two edges after the port. Later ones have no
+effect, and a read returns 0 or a register's reset value.
 
 A write whose data phase is under way when ``hresetn`` falls still takes effect at the next
 ``hclk`` edge, because the registers enter reset two edges after the port. The registers are

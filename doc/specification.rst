@@ -329,7 +329,7 @@ grouped by region and each group takes a BUFx16f of its own on the tap, so that 
 clock pin shares one long tap wire with twenty others, the tree builder builds only the
 trees below them, each of its buffers is then moved to the middle of its loads, each 256x256
 macro gets a copy of its clock gate of its own beside its clock pin, aligned 20 ps ahead of
-the registers since its input pins want 50 ps of hold, and chains of BUFx4f bring every region's mean arrival within one buffer of the
+the registers since its input pins want 55 ps of hold with the constraints' derate, and chains of BUFx4f bring every region's mean arrival within one buffer of the
 latest region's. Below a gate the chain stands between the gate and its tree, so that it
 stops with the gate in idle; ahead of a group of ungated registers it stands on the free
 clock. The tiles' clock pins are fed by a trunk of their
@@ -362,7 +362,10 @@ a transfer in the first cycle after ``hresetn`` rises is captured. The data phas
 until the registers leave reset. The wait is overridden while the ``hresetn`` port itself
 is low, so that ``ahb_hreadyout`` is high in every cycle of the reset whatever the
 address-phase flops and the wait counter powered up with. The path from ``hresetn`` to
-``ahb_hreadyout`` passes one gate and is timed as an AHB input.
+``ahb_hreadyout`` passes one gate and is timed as an AHB input. For the same reason
+``eg_tvalid`` is the egress output register gated by the ``rst_n`` port, since the
+synchronized reset clears that register only at the third ``clk`` edge after the port falls.
+That path has the 1.0 ns bound on ``rst_n`` less the egress output budget.
 
 Modes
 -----
