@@ -106,14 +106,15 @@ set egress_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isSequential]} continue
-  if {[regexp {^eg_t} $name] || [string match {u_egress_arb.gen_entry*level1_slice_q*} $name]
+  if {[regexp {^eg_t} $name] || [string match {u_egress_arb.tvalid_q*} $name]
+      || [string match {u_egress_arb.gen_entry*level1_slice_q*} $name]
       || [string match {u_egress_arb.gen_group*} $name]} {
     $egress_group addInst $inst
     incr egress_count
   }
 }
-# The port registers (64 data bits, tlast, tvalid and the one tuser bit that is not constant), the level-1
-# buffer's 512 bits and the 64 copies of the word select
+# The port registers (64 data bits, tlast, tvalid ahead of its reset gate and the one tuser bit that is not
+# constant), the level-1 buffer's 512 bits and the 64 copies of the word select
 if {$egress_count != 643} {
   error "regions: $egress_count registers in the egress fence, 643 expected"
 }
