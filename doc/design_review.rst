@@ -8,7 +8,8 @@ names the test or run that covers the finding. Findings D1 to D3 came later, fro
 bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
 P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run of run
 top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11. P12 and P13 came from reading
-release 1.1, and P14 and P15 from runs top-r10 to top-r14 of release 2.0's top. E1 to E8 came from a review of the functional ECO that fixes P11, made before
+release 1.1, P14 and P15 from runs top-r10 to top-r14 of release 2.0's top, and P16 and P17
+from reading run top-r14's RTL and constraints. E1 to E8 came from a review of the functional ECO that fixes P11, made before
 its layout by a reader who had the requirements, *Interface* and the ECO's plan, and from
 the benches written for that ECO. S1 came from reading release 1.2's synthesis, and R2-1 to
 R2-6 from a review of the top spin for release 2.0 (the fold pipeline without data
@@ -317,6 +318,27 @@ the change.
        round repairs hold to 15 ps and slew and capacitance to 20% under their limits.
      - Runs top-r13 (0 router markers in both rounds) and top-r14 (hold +4.8 ps at FF, no
        slew miss); ``signoff`` routing, slack and electrical
+   * - P16
+     - ``eg_tvalid`` stays high at the first two or three ``clk`` edges at which ``rst_n`` is
+       low, so a sink with ``eg_tready`` high takes words of a packet that the reset drops,
+       where AXI4-Stream requires TVALID low during reset. Its register ``tvalid_q`` is
+       cleared by the synchronized core reset, which reaches it two edges after the pin (C3).
+     - medium
+     - ``eg_tvalid`` is ``tvalid_q`` gated by the ``rst_n`` port, as ``ahb_hreadyout``
+       follows ``hresetn``. The path has the 1.0 ns bound on ``rst_n`` less the egress
+       output budget. No other output carries a valid or a ready under ``rst_n``.
+     - Bench ``resets`` runs (seeds 6 and 7), which fail at the top on run top-r14's RTL and
+       pass at both levels on the new RTL; ``signoff`` gatesim on run tile-r10; the top's
+       sign-off on run top-r15 is still to run
+   * - P17
+     - The constraints derated only the SRAMs' delays, so the macros' setup and hold
+       requirements (50 ps each in the typical view) stood unchanged at SS and FF, a weaker
+       margin than the 10% that the constraints and the integration notes stated.
+     - medium
+     - The macros also take ``-cell_check`` 1.10, early and late, at both levels and in
+       flat timing, so every macro input needs 55 ps of setup and 55 ps of hold.
+     - ``signoff`` slack on run tile-r10 (hold +4.9 ps at FF, at a bank macro input); the
+       top's sign-off and ``make flat-timing`` on run top-r15 are still to run
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate

@@ -705,6 +705,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      -
      - 6,585
+   * - tile-r10
+     - 17751da
+     - tile
+     - the tile with the SRAMs' setup and hold checks derated by 10%, from synthesis in a fresh clone (inputs unchanged at 2df5b1f); 835 hold buffers at global route; whole sign-off in the working build: SIGNOFF PASS xeng_tile, 29 passed, record 15 of 15
+     - +19.3 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - 0
+     - 23,601 without fill
+     - 2,946
+   * - top-r15
+     - 2df5b1f
+     - top
+     - eg_tvalid under rst_n and the SRAM check derate, from synthesis on run tile-r10's views: routed with 0 router violations in 11,656 s; extracted before the timing ECO, setup +11.0 ps at SS and hold -18.1 ps at FF; the ECO's first round routing when this row was written
+     - +11.0 (extracted)
+     - 0
+     - -18.1 (FF, extracted)
+     - 0
+     - 0
+     - 48,607 at global route
+     - 6,667
 
 Records
 -------
@@ -725,6 +747,7 @@ Records
    top_functional_eco
    release_1_2
    top_spin
+   top_reset_valid
 
 RTL freeze
 ----------

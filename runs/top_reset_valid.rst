@@ -1,0 +1,143 @@
+Egress valid under core reset, and the SRAM check derate
+========================================================
+
+Two faults were found by reading run top-r14's RTL and constraints (design review P16 and
+P17), and both go into one new layout of the top. The tile is built again for the second.
+Every figure below is from the working build at eight threads unless a row says otherwise.
+
+Egress valid during core reset
+------------------------------
+
+``eg_tvalid`` was driven by ``egress_arb``'s output register ``tvalid_q`` alone. That
+register has a synchronous reset from the core's synchronized reset, which ``reset_sync``
+retimes through two ordinary flops after its first two, so the register cleared at the
+third ``clk`` edge at which ``rst_n`` was low. A sink with ``eg_tready`` high took two or
+three more words of a packet that the reset drops, where AXI4-Stream wants TVALID low during
+reset. The locked bench now requires ``eg_tvalid`` low from the first ``clk`` edge after
+``rst_n`` falls. On run top-r14's RTL (commit 137059c) its ``resets`` runs fail at the top:
+
+.. code-block:: text
+
+   OPEN  bench        14 of 16 items passed, 33 s
+           fail run/test=resets,seed=6: BENCH FAIL (6 errors), after: [bench] ERROR cycle 5288:
+             eg_tvalid high 1 cycles after rst_n fell
+           fail run/test=resets,seed=7: BENCH FAIL (6 errors), after: [bench] ERROR cycle 5264:
+             eg_tvalid high 1 cycles after rst_n fell
+
+The tile's bench, which reads the top's RTL, was not run on the old RTL. From commit 17751da
+``eg_tvalid`` is ``tvalid_q`` gated by the ``rst_n`` port, as ``ahb_hreadyout`` follows
+``hresetn``. The path from the port to ``eg_tvalid`` falls under the existing 1.0 ns bound
+on ``rst_n``, less the egress port's output budget of 500 ps, so the constraints need no new
+exception. No other output carries a valid or a ready under ``rst_n``: the sample port has
+no ready, and ``ahb_hreadyout`` is under ``hresetn``. With the new RTL the bench passes at
+the top (16 of 16 runs) and at the tile (15 of 15), with the lock check 3 of 3, and
+``make reset-x`` and its self-test pass.
+
+SRAM setup and hold derate
+--------------------------
+
+The kit's SRAM models have a typical view only, and the constraints derated them by 10%
+either way with ``set_timing_derate -cell_delay``. In OpenSTA that scales the macros' arc
+delays only, so their setup and hold requirements of 50 ps stood unchanged at SS and FF. On a
+flop driving ``fakeram_256x64/we_in`` at FF, the requirements read 50.0 ps with and without
+that derate, and 55.0 ps each with ``-cell_check 1.10`` early and late added. From commit
+17751da the constraints at both levels and the flat timing script add that check derate, so
+every macro input needs 55 ps of setup and 55 ps of hold.
+
+Tile, run tile-r10
+------------------
+
+Run tile-r10 is commit 17751da, built from synthesis in a fresh clone. Its inputs are the
+same at commit 2df5b1f, and its sign-off run in the working build passes.
+
+.. list-table:: Tile sign-off, run tile-r9 (release 1.2) against run tile-r10
+   :header-rows: 1
+
+   * - Figure
+     - tile-r9
+     - tile-r10
+   * - Setup at SS
+     - +22.1 ps
+     - +19.3 ps
+   * - Hold at FF
+     - +5.6 ps
+     - +4.9 ps, at a bank macro input with a hold requirement of 55 ps
+   * - Placed cells, cell area
+     - 23,133, 2,910 um2
+     - 23,601, 2,946.1 um2
+   * - Wire
+     - 127,639 um
+     - 128,072 um
+   * - Power, IR drop
+     - 50.22 mW, 0.41%
+     - 50.31 mW, 0.40% (2.77 mV)
+   * - Clock slew at TT, port-register skew
+     -
+     - 27.4 ps, 44.5 ps
+   * - Verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+
+The tile's route took 1,645 s, and its global route added 835 hold buffers to meet the
+larger requirement.
+
+Top, run top-r15
+----------------
+
+Run top-r15 is commit 2df5b1f, from synthesis (37,043 cells) with the tile's views of run
+tile-r10. Commit 17751da's first attempt stopped at the floorplan with "642 registers in
+the egress fence, 643 expected": synthesis now names the port register
+``u_egress_arb.tvalid_q$_SDFFE_PN0P_``, and the fence matched ``eg_tvalid`` by the port's
+name. Commit 2df5b1f matches ``tvalid_q``.
+
+.. list-table:: Run top-r15 by stage, SS and FF in ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement, estimated parasitics, ideal clocks
+     - setup -22.5 ps (TNS -30.9 ps); 39,321 cells, 5,597.7 um2; ``rst_n`` to ``eg_tvalid``
+       391.1 ps against its 500 ps; 1,188.9 ps of slew on the ``rst_n`` net at the core
+       reset synchronizer, which the repair after placement buffers
+   * - Tree, placement parasitics
+     - setup +11.2 ps, hold +11.8 ps at SS and +3.3 ps at FF; 47,987 cells, 6,514.5 um2
+   * - Global route
+     - setup +5.4 ps, hold +9.5 ps at SS and +7.5 ps at FF after the stage's repair; 48,607
+       cells, 6,667.1 um2
+   * - Detailed route
+     - 0 router violations after 11,656 s (17,205 markers after the first pass, 58 after
+       the fourth, 7 for the next 53 minutes); 747,199 um of wire
+   * - Extracted, before the timing ECO
+     - setup +11.0 ps at SS; hold -3.4 ps at SS and -18.1 ps at FF (TNS -150.7 ps)
+   * - Timing ECO, first round, after its repair
+     - setup +11.1 ps at SS; hold +9.8 ps at SS and +8.0 ps at FF; 1,879 cells added or
+       changed
+
+Routing time and congestion
+---------------------------
+
+The routing stage took 11,656 s, where run top-r10's took 4,467 s. Its global route needed 48
+extra passes to clear overflow, and the detailed route spent 53 minutes on its last seven
+markers. A global route of the routed database with no extra passes (every signal net's
+wire taken off, six threads, a scratch session) reads 6,928 overflowed edges, up to 23 over
+capacity on M3. They lie in three places: the level-3 read data at the macro pins of the
+first and fourth fold channels (``u_level3.rdata``), the level-1 beat nets over the fourth
+channel (``level1_beat``), and the sample fan-out's data registers at the west edge between
+y = 320 and 360 um (``u_sample_fanout.data_q``). Run top-r14 has no such reading, so how much
+of this is new with run top-r15 is not known.
+
+The ECO's rounds route every signal net again, which costs as much as the routing stage. In
+a scratch session on the routed database, a repair like the second round's (2,393 cells
+added or changed) followed by a detailed route of only the 4,674 nets at those cells swept
+the whole die in its first pass, with violations rising as in a full route (3,691 at half
+the pass after 25 minutes on six threads). It was stopped there, so an incremental route
+gives no saving worth its markers (design review P15).
+
+Still open
+----------
+
+- The ECO's first round was routing when this record was written, and its second round,
+  finishing, the top's sign-off run, flat timing and the project checks on run top-r15 are
+  still to run. At this machine's pace the two rounds take about three hours each.
+- The path from ``rst_n`` to ``eg_tvalid`` has only its placement figure (391.1 ps against
+  500 ps); the bench's gate simulation of the top's final netlist has not run.

@@ -13,44 +13,52 @@ each pair, and the AHB registers at the south edge (run top-r14)](runs/pictures/
 
 **Status: release 1.2 is the last signed-off release.** The checkout is on its way to
 release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
-own logic and takes in design review findings P11 (in the RTL), P12 and P13. The tile is
-release 1.2's, and its sign-off run passes on the checkout's RTL. The top of run top-r14 (the flow
-of commit 3798e85) passes its sign-off run in the working build: SIGNOFF PASS xeng_top, 31
-passed, with flat timing and every project check passing, `make idle-power` included (14.123
-mW against its 14.5 mW bound). Release 2.0 from a fresh clone has not been run yet (see
-`runs/top_spin.rst`). The targets table below still gives release 1.2's figures.
+own logic and takes in design review findings P11 (in the RTL) to P13, P16 (`eg_tvalid`
+during core reset) and P17 (the SRAMs' setup and hold derate). The tile with the derate,
+run tile-r10, passes its sign-off run in the working build: SIGNOFF PASS xeng_tile, 29
+passed. The top with both changes, run top-r15, is routed with 0 router violations and is
+in its timing ECO; it has not been signed off. Run top-r14, the last top that passed its
+sign-off run (SIGNOFF PASS xeng_top, 31 passed, with flat timing and every project check),
+has the RTL and constraints from before P16 and P17, so its figures in the table below no
+longer stand for the checkout. Release 2.0 from a fresh clone has not been run. The targets
+table further down still gives release 1.2's figures.
 
 ## Release 2.0, in progress
 
-Release 2.0 keeps release 1.2's tile and builds the top again from new RTL. The fold
+Release 2.0 keeps release 1.2's tile RTL and builds the top again from new RTL. The fold
 channels add the level-2 and level-3 macros' read data at the macro pins, so their data
 registers are gone and the fold takes 5 cycles (release 1.2: 6). The wide registers that load
 seldom are clocked through 68 slice gates in place of their hold multiplexers. The egress
 word select is copied for each byte of `eg_tdata` (P12), the top's core flops form twelve
 chains within 10% of the tile chain's 502 flops on 29 scan ports (P13), and the fix of P11
-is in the RTL with no ECO. The testbench is the locked copy of release 1.2's, unchanged. The
-specification's sections Top pipeline, Clocks and Modes give the design, and
-`runs/top_spin.rst` the runs.
+is in the RTL with no ECO. `eg_tvalid` is held low from the `rst_n` pin (P16), as
+AXI4-Stream requires during reset, and the SRAMs' setup and hold checks are derated by 10%
+at both levels (P17), so the tile is laid out again. The testbench is the locked copy, whose
+egress check requires `eg_tvalid` low from the first `clk` edge after `rst_n` falls. The
+specification's sections Top pipeline, Clocks and Modes give the design,
+`runs/top_spin.rst` the runs up to top-r14, and `runs/top_reset_valid.rst` runs tile-r10
+and top-r15.
 
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
-| Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 36,973 (trial: 37,367) | synthesis of commit c5fbc09 (trial: ceea100) | met in synthesis |
-| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 14.123 mW on the final database, idle ratio 10.25% over the block (run top-r10, before the timing ECO sized its long-wire repeaters and clock leaves down: 15.261 mW) | `make idle-power` on run top-r14 (commit 3798e85) | met, at the second attempt |
-| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +21.4 ps at `eg_tdata[13]`, the top's worst endpoint; no skew buffer on any register; egress outputs +164.7 ps | final database of run top-r14, extracted, at SS | met |
-| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met |
-| Tile sign-off on the new top RTL | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed | `signoff run signoff/xeng_tile.toml` at commit 3082298 | met |
-| Top's function checks | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit c5fbc09 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps, IR 2.025%, clock slew 38.4 ps at TT, port-register skew 25.4 ps); figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | met in the working build; fresh clone to come |
-| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, every `shift` path met; clk skew 72.2 ps at SS (60.9 ps at FF), insertion 482.4 ps, memory clock pins included | `make flat-timing LEVEL=xeng_top` on tile-r9 and top-r14 | met |
-| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | all pass; SLVT 0.43% over the hierarchy; 68 slice gates on 68 enable flops; fold 5 cycles | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency`, on run top-r14 | met |
+| Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 37,043 (commit c5fbc09: 36,973; trial: 37,367) | synthesis of run top-r15, commit 2df5b1f (trial: ceea100) | met in synthesis |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 14.123 mW on the final database, idle ratio 10.25% over the block (run top-r10, before the timing ECO sized its long-wire repeaters and clock leaves down: 15.261 mW) | `make idle-power` on run top-r14 (commit 3798e85) | met on run top-r14, at the second attempt; not measured on run top-r15 |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +21.4 ps at `eg_tdata[13]`, the top's worst endpoint; no skew buffer on any register; egress outputs +164.7 ps | final database of run top-r14, extracted, at SS | met on run top-r14; not measured on run top-r15 |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met; scan shift not run on run top-r15 |
+| Tile sign-off on the new top RTL, SRAM checks derated | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed (setup +19.3 ps at SS, hold +4.9 ps at FF at a bank macro input with a 55 ps requirement) | `signoff run signoff/xeng_tile.toml` on run tile-r10 (commit 17751da), working build | met |
+| Top's function checks | lock, design, bench, coverage, mutants | all pass; coverage 100% of lines and 99.7% of branches; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit 2df5b1f | met |
+| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r15 is in its timing ECO; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
+| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | not run on run top-r15; on tile-r9 and top-r14, without the SRAM check derate: setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, clk skew 72.2 ps, insertion 482.4 ps | `make flat-timing LEVEL=xeng_top` | open |
+| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | not run on run top-r15; all passed on run top-r14 (SLVT 0.43% over the hierarchy, 68 slice gates on 68 enable flops, fold 5 cycles) | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency` | open |
 
 ## Release 1.2
 
 Release 1.2 is release 1.1's tile and top with one functional ECO on the top's final
 database, which fixes design review P11. At its commit the release's RTL, constraints and
 flow are those of release 1.1, and `eco/` holds the change as patches that make applies to a
-copy of the sources. From release 2.0 the change is in the RTL, and the ECO stage is gone, so
-release 1.2 is rebuilt from its own commit:
+copy of the sources. From release 2.0 the change is in the RTL, and the ECO stage is gone.
+Its patches and stage scripts are kept in `eco/release_1_2/`, outside the build and CI, and
+run only at commit 5e85b9f, so release 1.2 is rebuilt from its own commit:
 
     git clone REPOSITORY xeng-1.2 && cd xeng-1.2 && git checkout 5e85b9f
     make signoff NUM_THREADS=8        # both levels, the ECO, sign-off and every project check
