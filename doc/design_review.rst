@@ -8,8 +8,8 @@ names the test or run that covers the finding. Findings D1 to D3 came later, fro
 bench, P1 to P5 from the first whole sign-off run of the routed top (run top-r2), P6 and
 P7 from flat timing over the hierarchy on run top-r3, P8 from the sign-off run of run
 top-r4, and P9 to P11 from the ECO runs top-e6 to top-e11. P12 and P13 came from reading
-release 1.1, P14 and P15 from runs top-r10 to top-r14 of release 2.0's top, and P16 and P17
-from reading run top-r14's RTL and constraints. E1 to E8 came from a review of the functional ECO that fixes P11, made before
+release 1.1, P14 and P15 from runs top-r10 to top-r14 of release 2.0's top, P16 and P17
+from reading run top-r14's RTL and constraints, and P18 from run top-r15. E1 to E8 came from a review of the functional ECO that fixes P11, made before
 its layout by a reader who had the requirements, *Interface* and the ECO's plan, and from
 the benches written for that ECO. S1 came from reading release 1.2's synthesis, and R2-1 to
 R2-6 from a review of the top spin for release 2.0 (the fold pipeline without data
@@ -339,6 +339,17 @@ the change.
        flat timing, so every macro input needs 55 ps of setup and 55 ps of hold.
      - ``signoff`` slack on run tile-r10 (hold +4.9 ps at FF, at a bank macro input); the
        top's sign-off and ``make flat-timing`` on run top-r15 are still to run
+   * - P18
+     - The timing ECO's first round, which routes every signal net again, routed 20 of the
+       sample fan-out's data nets down the strip between the die's west edge and tile 0 at
+       about 500 um each, ten times their span, for 2.4 ns of slew and -252.9 ps of setup at
+       SS. The routing stage had routed the same nets directly.
+     - high
+     - Open. The strip overflows at the first global-route pass, which then clears it by
+       extra passes (46 in this round), and the routing bands beside the tiles are added only
+       after the global route. Relieving the strip, for example by placing tile 0's
+       ``tile_data`` registers out of it, is still to be tried.
+     - Run top-r15's first round (detours read from its DEF; none in the routing stage's)
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate

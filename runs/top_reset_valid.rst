@@ -98,7 +98,7 @@ name. Commit 2df5b1f matches ``tvalid_q``.
    * - Placement, estimated parasitics, ideal clocks
      - setup -22.5 ps (TNS -30.9 ps); 39,321 cells, 5,597.7 um2; ``rst_n`` to ``eg_tvalid``
        391.1 ps against its 500 ps; 1,188.9 ps of slew on the ``rst_n`` net at the core
-       reset synchronizer, which the repair after placement buffers
+       reset synchronizer, no longer among the slew misses at global route
    * - Tree, placement parasitics
      - setup +11.2 ps, hold +11.8 ps at SS and +3.3 ps at FF; 47,987 cells, 6,514.5 um2
    * - Global route
@@ -112,6 +112,16 @@ name. Commit 2df5b1f matches ``tvalid_q``.
    * - Timing ECO, first round, after its repair
      - setup +11.1 ps at SS; hold +9.8 ps at SS and +8.0 ps at FF; 1,879 cells added or
        changed
+   * - First round's route of every signal net
+     - global route with 46 extra passes, then 0 router violations (10,974 s for the round,
+       759,417 um of wire)
+   * - Extracted after the first round's route
+     - **setup -252.9 ps at SS** (TNS -685.5 ps) and -35.1 ps at FF; hold +10.7 ps at SS and
+       -3.2 ps at FF; **slew up to 2,379.3 ps** at ``tile_data[122]$_DFF_P_/D``
+   * - Second round, after its repair
+     - setup +11.2 ps at SS and hold +15.0 ps at FF on estimates for the changed nets; seven
+       skew buffers, five of them on ``tile_data`` registers; 2,373 cells added or changed;
+       still eight data pins from 852.5 to 1,667.9 ps of slew
 
 Routing time and congestion
 ---------------------------
@@ -133,11 +143,50 @@ the whole die in its first pass, with violations rising as in a full route (3,69
 the pass after 25 minutes on six threads). It was stopped there, so an incremental route
 gives no saving worth its markers (design review P15).
 
+Detours west of tile 0
+----------------------
+
+The setup and slew misses after the first round come from the wires, not the cells.
+``u_sample_fanout.data_q[122]`` joins an INVx3 at (14, 340) um, above tile 0, to a buffer
+at (27, 341) and to the register ``tile_data[122]`` at (9, 292), in the strip of 11.7 um
+between the die's west edge and tile 0. Its extracted wire is 100.3 fF, and its route is
+519 um long on M2 and M3 for a span of 53 um:
+
+.. code-block:: text
+
+     2  101.4  156.4   52.6  588.2 ^ _32507_/Y (INVx3_ASAP7_75t_L)
+               2379.3  797.3 1385.5 ^ tile_data[122]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -252.9   slack (VIOLATED)
+
+Reading each routed net's length against the span of its cells in the DEF, 20 of the sample
+fan-out's data nets that run down that strip (bits from 1 to 136, each to a ``tile_data``
+register at x = 4 to 8 um and y = 250 to 297 um) are 478 to 528 um long after the first
+round, and none was over three times its span plus 50 um in the routing stage's database.
+The picture shows them (red) from the north strip over tile 0 to the channel between tiles
+0 and 1, down that channel, and back up the west strip from below the window.
+
+.. figure:: pictures/xeng_top_r15_west_detours.png
+
+   Run top-r15 after the first ECO round, x from 0 to 128 um and y from 230 to 358 um: the
+   north strip at the top, tile 0 below it, the 20 detoured nets in red.
+
+The strip is where the scratch global route found the west-edge overflow. The first round's
+global route cleared its overflow by 46 extra passes, and only then were the routing bands
+of 0.15 um beside each tile's sides added for the detailed route, which take vertical tracks
+from that strip. Whether the global route's passes or the bands sent the nets round has not
+been found. The second round's repair delayed the
+clocks of five of those registers in place of mending the wires. Its route of every signal
+net was in its first pass, with 18,466 markers after it, when this record was written, so
+whether the detours come back has not been seen.
+
 Still open
 ----------
 
-- The ECO's first round was routing when this record was written, and its second round,
-  finishing, the top's sign-off run, flat timing and the project checks on run top-r15 are
-  still to run. At this machine's pace the two rounds take about three hours each.
+- The ECO's second round was routing when this record was written. Finishing, the top's
+  sign-off run, flat timing and the project checks on run top-r15 are still to run. At this
+  machine's pace each round of the ECO takes about three hours.
+- The detours west of tile 0 have no fix yet. The next steps, each judged at global route, are
+  the first round's global route with the bands in place, and tile 0's ``tile_data``
+  registers placed nearer their fan-out above the tile.
 - The path from ``rst_n`` to ``eg_tvalid`` has only its placement figure (391.1 ps against
   500 ps); the bench's gate simulation of the top's final netlist has not run.

@@ -16,8 +16,10 @@ release 2.0, a new synthesis and layout of the top that recovers area and power 
 own logic and takes in design review findings P11 (in the RTL) to P13, P16 (`eg_tvalid`
 during core reset) and P17 (the SRAMs' setup and hold derate). The tile with the derate,
 run tile-r10, passes its sign-off run in the working build: SIGNOFF PASS xeng_tile, 29
-passed. The top with both changes, run top-r15, is routed with 0 router violations and is
-in its timing ECO; it has not been signed off. Run top-r14, the last top that passed its
+passed. The top with both changes, run top-r15, is routed with 0 router violations, but
+the timing ECO's first round rerouted 20 of the sample fan-out's data nets west of tile 0
+about ten times their length, which left setup at -252.9 ps at SS; its second round was
+still routing, and the top has not been signed off (`runs/top_reset_valid.rst`). Run top-r14, the last top that passed its
 sign-off run (SIGNOFF PASS xeng_top, 31 passed, with flat timing and every project check),
 has the RTL and constraints from before P16 and P17, so its figures in the table below no
 longer stand for the checkout. Release 2.0 from a fresh clone has not been run. The targets
