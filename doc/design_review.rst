@@ -345,10 +345,10 @@ the change.
        about 500 um each, ten times their span, for 2.4 ns of slew and -252.9 ps of setup at
        SS. The routing stage had routed the same nets directly.
      - high
-     - Open. The strip overflows at the first global-route pass, which then clears it by
-       extra passes (46 in this round), and the routing bands beside the tiles are added only
-       after the global route. Relieving the strip, for example by placing tile 0's
-       ``tile_data`` registers out of it, is still to be tried.
+     - Open. The strip overflows at the first global-route pass, and its extra passes push
+       those nets out of it or not as changes elsewhere fall: on the routing stage's
+       database the same global route kept them direct. Relieving the strip, for example by
+       placing tile 0's ``tile_data`` registers out of it, is still to be tried.
      - Run top-r15's first round (detours read from its DEF; none in the routing stage's)
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``

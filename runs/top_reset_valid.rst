@@ -170,11 +170,30 @@ The picture shows them (red) from the north strip over tile 0 to the channel bet
    Run top-r15 after the first ECO round, x from 0 to 128 um and y from 230 to 358 um: the
    north strip at the top, tile 0 below it, the 20 detoured nets in red.
 
-The strip is where the scratch global route found the west-edge overflow. The first round's
-global route cleared its overflow by 46 extra passes, and only then were the routing bands
-of 0.15 um beside each tile's sides added for the detailed route, which take vertical tracks
-from that strip. Whether the global route's passes or the bands sent the nets round has not
-been found. The second round's repair delayed the
+The strip is where the scratch global route found the west-edge overflow. Three more
+scratch global routes of every signal net, on three threads, place the cause in the global
+route. The sum of each net's guide lengths for bits 1, 33, 122 and 136 reads:
+
+.. list-table:: Guide lengths of four detoured nets in scratch global routes
+   :header-rows: 1
+
+   * - Database, routing bands
+     - Extra passes
+     - Guides (um)
+   * - Routing stage's, no bands
+     - 27
+     - 76 to 146
+   * - First round's, no bands
+     - 46
+     - 514 to 559
+   * - First round's, bands in place
+     - 50, 7 edges still over
+     - not read; the route stopped on the overflow
+
+The cells in the strip, over tile 0, in the channel between tiles 0 and 1 and below tile 0
+are the same in both databases, but for six inverters resized over tile 0. The strip is
+over capacity at the first pass, and which nets the extra passes push out of it follows
+from the 1,879 changes elsewhere. The routing bands make it worse. The second round's repair delayed the
 clocks of five of those registers in place of mending the wires. Its route of every signal
 net was in its first pass, with 18,466 markers after it, when this record was written, so
 whether the detours come back has not been seen.
@@ -185,8 +204,8 @@ Still open
 - The ECO's second round was routing when this record was written. Finishing, the top's
   sign-off run, flat timing and the project checks on run top-r15 are still to run. At this
   machine's pace each round of the ECO takes about three hours.
-- The detours west of tile 0 have no fix yet. The next steps, each judged at global route, are
-  the first round's global route with the bands in place, and tile 0's ``tile_data``
-  registers placed nearer their fan-out above the tile.
+- The detours west of tile 0 have no fix yet. The strip needs room at the first global-route pass.
+  The next step, judged at global route, is fewer nets down it, for example tile 0's
+  ``tile_data`` registers placed nearer their fan-out above the tile.
 - The path from ``rst_n`` to ``eg_tvalid`` has only its placement figure (391.1 ps against
   500 ps); the bench's gate simulation of the top's final netlist has not run.
