@@ -719,7 +719,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r15
      - 2df5b1f
      - top
-     - eg_tvalid under rst_n and the SRAM check derate, from synthesis on run tile-r10's views: routed with 0 router violations in 11,656 s; extracted before the timing ECO, setup +11.0 ps at SS and hold -18.1 ps at FF; the ECO's first round routed with 0 router violations, but 20 sample fan-out data nets west of tile 0 detoured to about 500 um, so extracted after it setup -252.9 ps at SS (TNS -685.5 ps), hold -3.2 ps at FF and slew up to 2,379.3 ps; second round routing when this row was written; not signed off
+     - eg_tvalid under rst_n and the SRAM check derate, from synthesis on run tile-r10's views: routed with 0 router violations in 11,656 s; extracted before the timing ECO, setup +11.0 ps at SS and hold -18.1 ps at FF; the ECO's first round routed with 0 router violations, but 20 sample fan-out data nets west of tile 0 detoured to about 500 um, so extracted after it setup -252.9 ps at SS (TNS -685.5 ps), hold -3.2 ps at FF and slew up to 2,379.3 ps; second round in its detailed route when this row was written; not signed off
      - -252.9 (extracted)
      - -685.5
      - -3.2 (FF, extracted)

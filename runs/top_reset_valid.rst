@@ -195,7 +195,7 @@ are the same in both databases, but for six inverters resized over tile 0. The s
 over capacity at the first pass, and which nets the extra passes push out of it follows
 from the 1,879 changes elsewhere. The routing bands make it worse. The second round's repair delayed the
 clocks of five of those registers in place of mending the wires. Its route of every signal
-net was in its first pass, with 18,466 markers after it, when this record was written, so
+net was in its second pass, with 18,466 markers after the first, when this record was written, so
 whether the detours come back has not been seen.
 
 Still open
