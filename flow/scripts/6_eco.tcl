@@ -111,6 +111,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Snapshot the routing stage's global routes, with each net's pins
+set routing_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set routing_guides [$net getName] [list $pins $guides]
+}
+
 # Delay cells on the port paths that miss the port margin
 # repair_timing times setup and hold only, and the ports' budgets read tighter in flat timing over the
 # hierarchy than here. An input pin reached from a port below the margin gets a delay cell of its own, one a
@@ -408,6 +422,56 @@ puts "6_eco: wires taken off $rerouted nets"
 pin_access
 global_route -congestion_report_file $build_dir/6_eco.congestion.rpt -verbose
 puts "6_eco: every signal net routed globally again"
+
+# Give back the routing stage's global route to each untouched net that the new one sends far round
+# The west strip between the die edge and tile 0 is full at the first pass, and which nets leave it depends on
+# the whole die's overflow. In run top-r15 this route sent 20 sample fan-out nets to tile 0's stage-G
+# registers about 500 um round by the channel between tiles 0 and 1, where the routing stage had given them 72
+# to 209 um, and setup read -252.9 ps at SS after the round. No other net grew by more than 78 um. A net whose
+# pins, cells and places are as they were takes its old guides back when the new ones are longer by more than
+# the level's detour length.
+set dbu [$block getDbUnitsPerMicron]
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $routing_guides $name]} continue
+  lassign [dict get $routing_guides $name] pins guides
+  if {![llength $guides]} continue
+  if {$pins ne [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]} continue
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne
+        [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved} continue
+  set old_length 0
+  foreach guide $guides {
+    lassign $guide -> -> x0 y0 x1 y1
+    incr old_length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  set new_length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr new_length [expr {max([$box dx], [$box dy])}]
+  }
+  if {$new_length - $old_length <= $eco_detour_length * $dbu} continue
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $copy setIsConnectedToTerm $to_term
+    $copy setIsJumper $jumper
+  }
+  puts [format "6_eco: %s keeps the routing stage's guides, %.1f um against %.1f" $name \
+    [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}]]
+  incr restored
+}
+puts "6_eco: $restored nets keep the routing stage's global routes"
 
 route_clean 6_eco
 

@@ -14,6 +14,9 @@ set eco_hold_margin 8
 set eco_split_length 80.0
 set eco_split_buffer BUFx4f_ASAP7_75t_L
 
+# Lengthening of an untouched net's global route beyond which it keeps the routing stage's route
+set eco_detour_length 100.0
+
 # Port paths
 # The ports' budgets follow the registers' mean clock arrival. Flat timing over the hierarchy takes that mean
 # over the tiles' inner registers too, which lay earlier: in run top-r3 it read rst_n's removal and the chain
