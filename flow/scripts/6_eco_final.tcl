@@ -37,6 +37,24 @@ proc report_round {file heading} {
 }
 report_round before "extracted parasitics"
 
+# Keep the first round's routes where they leave no miss
+# This round routes every net again, which moves hold by several ps, so it repairs and routes only when the
+# first round's extracted result misses setup or hold at a corner, or a slew or capacitance limit.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+      incr misses
+    }
+  }
+}
+if {!$misses} {
+  puts "6_eco_final: the first round's routes miss nothing, so they are kept"
+  write_db $build_dir/6_eco_final.odb
+  stage_done
+  exit
+}
+
 # Snapshot the placement, so that only new and changed cells move
 set block [ord::get_db_block]
 set before [dict create]
