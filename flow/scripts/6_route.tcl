@@ -31,7 +31,16 @@ unset_dont_use $slvt_cells
 
 # Repair slew and load with 10% in hand: at 0% the routed tile kept 18 pins about 11 ps over the
 # fast library's 320 ps slew limit
+# A level that sets route_repair_test_ports lifts the test ports' case analysis meanwhile, so that the scan
+# enable's nets are repaired too.
+set free_test_ports [expr {[info exists route_repair_test_ports] && $route_repair_test_ports}]
+if {$free_test_ports} {
+  unset_case_analysis [get_ports $test_ports]
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {$free_test_ports} {
+  set_case_analysis 0 [get_ports $test_ports]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -41,9 +41,15 @@ set ram_master [[$block findInst [lindex $level2 0]] getMaster]
 set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
 
 # Tiles in a row along the north side, unmirrored, below the sample strip
+# The row starts after a west strip wider than a channel, since the strip also carries the sample port's nets
+# up to the port registers. In run top-r15, with a channel's width of 11.7 um, up to 390 nets ran down it at the
+# first global-route pass where the router had room for about 390, and the extra passes sent sample nets and
+# the scan enable round tile 0 at five times their span. The egress strip east of the last tile gives up the
+# difference.
+set west_strip 16.0
 set tile_y [expr {$core_top - $sample_strip - $tile_height}]
 set tile_y [expr {2.16 * floor($tile_y / 2.16)}]
-set first_x [expr {0.432 * ceil(($core_left + $tile_pitch - $tile_width) / 0.432)}]
+set first_x [expr {0.432 * ceil(($core_left + $west_strip) / 0.432)}]
 foreach name $tiles {
   set index [lsearch -exact $tiles $name]
   place_on_grid $name [expr {$first_x + $index * $tile_pitch}] $tile_y R0
@@ -54,9 +60,12 @@ foreach name $tiles {
 # level-3 memory k is not, and the fold channel between them holds that pair's adders.
 set ram_y [expr {$tile_y - $macro_halo - $join_strip - $ram_height}]
 set ram_y [expr {2.16 * floor($ram_y / 2.16)}]
+# Each pair stays on the channel pitch from the west edge, so that the egress fence east of the last pair keeps
+# its strip; the pairs then stand a few um west of their tiles' centres.
+set pair_x [expr {0.432 * ceil(($core_left + $tile_pitch - $tile_width) / 0.432)}]
 foreach name2 $level2 name3 $level3 tile $tiles {
-  lassign [[$block findInst $tile] getLocation] tile_x
-  set center [expr {[ord::dbu_to_microns $tile_x] + $tile_width / 2}]
+  set index [lsearch -exact $tiles $tile]
+  set center [expr {$pair_x + $index * $tile_pitch + $tile_width / 2}]
   place_on_grid $name2 [expr {$center - $fold_channel / 2 - $ram_width}] $ram_y MY
   place_on_grid $name3 [expr {$center + $fold_channel / 2}] $ram_y R0
 }
