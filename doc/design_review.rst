@@ -343,13 +343,17 @@ the change.
      - The timing ECO's first round, which routes every signal net again, routed 20 of the
        sample fan-out's data nets down the strip between the die's west edge and tile 0 at
        about 500 um each, ten times their span, for 2.4 ns of slew and -252.9 ps of setup at
-       SS. The routing stage had routed the same nets directly.
+       SS. The routing stage had routed the same nets directly, but had already sent the scan
+       enable of tile 0's stage G round the tile (1.2 ns of slew).
      - high
-     - Open. The strip overflows at the first global-route pass, and its extra passes push
-       those nets out of it or not as changes elsewhere fall: on the routing stage's
-       database the same global route kept them direct. Relieving the strip, for example by
-       placing tile 0's ``tile_data`` registers out of it, is still to be tried.
-     - Run top-r15's first round (detours read from its DEF; none in the routing stage's)
+     - The strip, a channel's width of 11.7 um, carries the sample port's nets up and tile
+       0's sample nets down, about 390 nets at the first global-route pass against room for
+       about 390. The first round gives an untouched net whose new global route is over 100 um
+       longer its routing stage's route back, and the tile row starts 16 um from the core's
+       west edge, so that the strip has about 45% more tracks. The routing stage repairs
+       the scan enable's nets at global route with its case analysis lifted.
+     - Run top-r16 (the 20 nets restored, setup -18.2 ps at SS after the round, the scan
+       enable's slew still 1.57 ns); run top-r17 with the wider strip, in progress
    * - E1
      - The bench checked ``ahb_hreadyout`` during ``hresetn`` only after the fifth ``hclk``
        cycle, which is where a power-up capture holds the bus, and the all-ones start of gate

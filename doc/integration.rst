@@ -269,7 +269,8 @@ The outline is 429.840 x 358.020 um, and each tile is 88.992 x 178.200 um. Both 
 fixed. From north to south the block holds the 20 um sample strip, the row of four tiles at
 a 99.36 um pitch with 10.368 um channels between them, a 30 um join strip, the row of four
 level-2 and level-3 SRAM pairs facing each other across 30 um fold channels, and the AHB
-strip along the south edge. The 30 um at the east end of the tile row is the egress strip.
+strip along the south edge. The tile row starts 16.2 um from the core's west edge, and the
+24.4 um at its east end is the egress strip.
 Signals are routed on M2 to M7, and M1 holds only the cells' pins.
 
 .. list-table:: Pins (run top-p9)

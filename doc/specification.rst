@@ -404,9 +404,10 @@ configuration, clock and test pins are on the south edge, and the supply pins ar
 straps.
 
 Top: 1.2 times as wide as tall, routed on M1 to M7, with M8 and M9 for the power mesh. The
-four tiles stand in a row along the north side, unmirrored, with 10 um channels. The sample
-trunk runs along a strip north of the tiles and drops into each tile's west edge through
-the channel, with that tile's register stage in the channel mouth. The dump streams leave
+four tiles stand in a row along the north side, unmirrored, with 10 um channels and a
+16 um strip west of the first. The sample trunk runs along a strip north of the tiles and
+drops into each tile's west edge through the channel, with that tile's register stage in
+the channel mouth. The dump streams leave
 the tiles' east edges into a join strip below the tiles. Below it the eight macros stand as
 four pairs, level-2 macro ``k`` mirrored and facing level-3 macro ``k`` across a fold channel
 that holds that pair's adders. The egress buffers sit at the east end near the egress pins,
@@ -420,8 +421,9 @@ strip above its channel, each register with its output inverter. The trunk then 
 along the strip and drops once into each channel, which carries the 256 nets from stage G to
 the tile's pins. The stage-G control flops and the port's valid and pass flops are not
 fenced, because they take their inputs from ``integ_ctrl`` in the middle of the die. The
-sample pins cover the west edge from the strip down to a quarter of the tile height, so that
-few of them send a net up the west strip, which also carries tile 0's sample nets.
+sample pins cover the west edge from the strip down to a quarter of the tile height. About
+three quarters of them send a net up the west strip, which also carries tile 0's sample
+nets, so the strip is wider than a channel.
 
 The outlines were derived from the first synthesis and are fixed by the RTL freeze:
 
@@ -473,6 +475,11 @@ share.
 Timing ECO
 ----------
 
+At the top the routing stage's slew repair on global-route parasitics also lifts the scan
+enable's case analysis, as placement and the clock tree do. Otherwise the enable's nets,
+which the case holds constant, keep whatever wire the global route gives them, and the ECO's
+repair, which rebuilds a net from its placement estimate, sees a miss without its cause.
+
 The top's routed database goes through a scripted timing ECO before finishing, in one
 OpenROAD session. It times the routed database on parasitics extracted just before, at SS
 and FF. Each net that the repair changes loses its extracted parasitics and takes a
@@ -507,7 +514,11 @@ then routed again, since a detailed route of the changed nets alone stopped on p
 change had touched: first globally, for every net at once as in the routing stage, and then
 in detail. With the routing stage's guides and those of the changed nets added to them
 incrementally, the router kept spacing markers through four rounds among the nets that leave
-a tile's densest pin group (run top-r11). For that route, each side of every tile gets a
+a tile's densest pin group (run top-r11). The new global route can also send a net that no
+change touched far round a crowded strip where the routing stage's route went direct (in run
+top-r15, 20 sample nets at about 500 um each), so a net whose pins, cells and places are
+unchanged gets its routing stage's guides back when the new ones are over 100 um longer.
+For the detailed route, each side of every tile gets a
 band of routing obstruction 0.15 um wide on the layers that run along that side. The band
 keeps vias out of the last tracks beside a tile, where a wire's end would stand within the
 72 nm that M4 keeps from wide metal, and it leaves the tile's pins open, which are on M4 at
@@ -519,7 +530,9 @@ checked and repaired after it.
 
 The reroute gives every net a new wire, so the slack and slew that the first round reached
 change once more. A second round, a stage of its own, therefore extracts the rerouted
-database. Each register that captures below the setup margin there, and keeps at least 33 ps
+database. Where that shows no setup or hold miss at either corner and no slew or
+capacitance over its limit, the round keeps the first round's database as it is. Otherwise
+each register that captures below the setup margin there, and keeps at least 33 ps
 of hold on its data input and 60 ps of setup on the paths that it launches, first gets a
 buffer of its own ahead of its clock pin. A register that drives an output port is left out,
 so that the port registers stay on the ordinary tree. In release 1.2 (run top-e11) this round

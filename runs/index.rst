@@ -719,7 +719,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r15
      - 2df5b1f
      - top
-     - eg_tvalid under rst_n and the SRAM check derate, from synthesis on run tile-r10's views: routed with 0 router violations in 11,656 s; extracted before the timing ECO, setup +11.0 ps at SS and hold -18.1 ps at FF; the ECO's first round routed with 0 router violations, but 20 sample fan-out data nets west of tile 0 detoured to about 500 um, so extracted after it setup -252.9 ps at SS (TNS -685.5 ps), hold -3.2 ps at FF and slew up to 2,379.3 ps; second round in its detailed route when this row was written; not signed off
+     - eg_tvalid under rst_n and the SRAM check derate, from synthesis on run tile-r10's views: routed with 0 router violations in 11,656 s; extracted before the timing ECO, setup +11.0 ps at SS and hold -18.1 ps at FF; the ECO's first round routed with 0 router violations, but 20 sample fan-out data nets west of tile 0 detoured to about 500 um, so extracted after it setup -252.9 ps at SS (TNS -685.5 ps), hold -3.2 ps at FF and slew up to 2,379.3 ps; second round stopped by hand in its detailed route; not signed off
      - -252.9 (extracted)
      - -685.5
      - -3.2 (FF, extracted)
@@ -727,6 +727,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 48,607 at global route
      - 6,667
+   * - top-r16
+     - 1419874
+     - top
+     - the ECO's first round again on run top-r15's routed database, 14 threads, with the routing stage's guides given back to the 20 untouched nets that its global route lengthened by over 100 um: 0 router violations in 9,348 s; extracted after it setup -18.2 ps at SS (TNS -22.7 ps), hold -4.1 ps at FF, slew 1,572.4 ps on the scan enable of tile 0's stage G (1,188.5 ps already in the routing stage); ``rst_n`` to ``eg_tvalid`` 314.1 ps against 500; the second round's repair (setup +6.8 ps, hold +15.0 ps at FF, 2,346 cells) left the scan enable's slew, and it was stopped before its route
+     - -18.2 (extracted)
+     - -22.7
+     - -4.1 (FF, extracted)
+     - 0
+     - 0
+     -
+     -
+   * - top-r17
+     - 266efb4
+     - top
+     - the tile row 16 um from the core's west edge (tile 0 5.6 um further east) and the scan enable repaired at global route, from the floorplan on run top-r15's synthesis, 14 threads: placement WNS -18.5 ps, ``rst_n`` to ``eg_tvalid`` 365.6 ps; tree setup +9.9 ps, hold +4.2 ps at FF; global route 23 extra passes (top-r15: 48), longest net 364 um; after the repair at global route setup -59.3 ps at SS (TNS -190.2 ps), hold +8.0 ps at FF, five tile 0 ``tile_data`` pins at up to 1,859 ps of slew after the incremental global route; in its detailed route when this row was written
+     - -59.3 (global route)
+     - -190.2
+     - +8.0 (FF, global route)
+     - 0
+     -
+     - 48,161 at global route
+     - 6,538
 
 Records
 -------

@@ -195,17 +195,109 @@ are the same in both databases, but for six inverters resized over tile 0. The s
 over capacity at the first pass, and which nets the extra passes push out of it follows
 from the 1,879 changes elsewhere. The routing bands make it worse. The second round's repair delayed the
 clocks of five of those registers in place of mending the wires. Its route of every signal
-net was in its second pass, with 18,466 markers after the first, when this record was written, so
-whether the detours come back has not been seen.
+net was stopped by hand in its second pass, with 18,466 markers after the first.
+
+Routing stage's guides kept: run top-r16
+----------------------------------------
+
+Run top-r16 is the first ECO round again on run top-r15's routed database, at commit
+1419874 and 14 threads. After its global route of every net the round gives each net whose
+pins, cells and places are unchanged its routing stage's guides back when the new ones are
+over 100 um longer. The repair was the same as run top-r15's (1,879 cells added or changed),
+and exactly the 20 detoured nets took their old guides back:
+
+.. code-block:: text
+
+   6_eco: u_sample_fanout.data_q[122] keeps the routing stage's guides, 110.0 um against 551.8
+   6_eco: u_sample_fanout.data_q[1] keeps the routing stage's guides, 132.2 um against 512.4
+   6_eco: 20 nets keep the routing stage's global routes
+   6_eco: 0 routing violations left
+   6_eco: done in 9347.7 s
+
+.. list-table:: Extracted after the first round's route
+   :header-rows: 1
+
+   * - Figure
+     - Run top-r15
+     - Run top-r16
+   * - Setup at SS
+     - -252.9 ps (TNS -685.5)
+     - -18.2 ps (TNS -22.7), from ``eg_tready`` to ``u_cascade.level3_credit_q[1]``
+   * - Hold at FF
+     - -3.2 ps
+     - -4.1 ps (TNS -10.5), ``level1_beat[237]`` to the egress level-1 buffer
+   * - Worst slew
+     - 2,379.3 ps at ``tile_data[122]``
+     - 1,572.4 ps at ``u_fanout_gate.u_icg_copy_3/SE``
+   * - ``rst_n`` to ``eg_tvalid``
+     - not read
+     - 314.1 ps against 500 ps, slack +185.9 ps at SS
+
+The sample nets are mended. The slew misses that are left were already in the routing
+stage's database (1,188.5 ps on the same pin before the ECO), and no repair has touched
+them. The scan enable's net ``net8982`` joins ``wire8995`` at (5.0, 250.3) um to eight
+``tile_data`` registers beside it and to three clock gates of the sample fan-out at y = 291
+to 344 um. Its guides are 563 um in the routing stage's database for a span of about 120 um,
+so it was routed round tile 0 by the same crowding, and its driver's own input net (from
+(102.8, 250.0) in the channel between tiles 0 and 1) takes 296 um round the tile. Both
+rounds' ``repair_design`` read the miss and buffer nothing, because they rebuild a net from
+its placement estimate, on which this one is short. The second round's repair left the
+same three pins over the limit (setup +6.8 ps at SS, hold +15.0 ps at FF, 2,346 cells added
+or changed), so its route, which would have kept the same guides for that net, was stopped
+before it began.
+
+West strip widened: run top-r17
+-------------------------------
+
+The strip takes 184 of the 256 sample port nets up to the port registers in the north-west
+corner (their pins run from y = 291.3 um up, the strip's registers from 337.9 um), and the
+256 nets of the sample fan-out down to tile 0's stage G. At y = 330 um that is about 390
+nets across 17 global-route cells of 23 tracks each. Run top-r17 starts the tile row 16 um
+from the core's west edge in place of a channel's width (tile 0 at x = 17.280 um, 5.6 um
+further east), with the memory pairs where they were and the egress strip east of tile 3
+at 24.4 um. The die, the channels and the pins are unchanged. It ran from the floorplan at
+14 threads on run top-r15's synthesis.
+
+.. list-table:: Run top-r17 against run top-r15, stage by stage
+   :header-rows: 1
+
+   * - Stage
+     - Run top-r15
+     - Run top-r17
+   * - Placement, placement parasitics
+     - WNS -22.5 ps; ``rst_n`` to ``eg_tvalid`` 391.1 ps
+     - WNS -18.5 ps; ``rst_n`` to ``eg_tvalid`` 365.6 ps
+   * - Tree, placement parasitics
+     - setup +11.2 ps, hold +3.3 ps at FF
+     - setup +9.9 ps, hold +4.2 ps at FF
+   * - Global route of every net
+     - 48 extra passes; longest net 563 um (the scan enable west of tile 0)
+     - 23 extra passes and no overflow; longest net 364 um, no sample net over 175 um
+       (scratch session on the tree's database, same figures)
+
+The first attempt of the routing stage then read, after its repair at global route, setup
+-23.2 ps at SS and 1,361 ps of slew at the scan enable pins of 22 of tile 0's ``tile_data``
+registers. The scan enable is held at 0 by case analysis in ``func``, so ``repair_design``
+at global route did not look at its nets, as in run top-r15. That attempt was stopped, and
+from commit 266efb4 the routing stage lifts the test ports' case analysis at the top
+while it repairs slew, as placement and the tree do. The second attempt buffered 38 nets
+(66 buffers), all of the scan enable's slew misses among them, and put 111 hold buffers in.
+After the incremental global route of those changes, the figures at global route are setup
+-59.3 ps at SS (TNS -190.2 ps) and hold +8.0 ps at FF, with five ``tile_data`` data pins of
+tile 0's stage G at 1,019 to 1,859 ps of slew. Those nets were routed again incrementally
+round the new cells in the strip. The detailed route was started on that database, since
+the timing ECO routes every net globally again.
 
 Still open
 ----------
 
-- The ECO's second round was routing when this record was written. Finishing, the top's
-  sign-off run, flat timing and the project checks on run top-r15 are still to run. At this
-  machine's pace each round of the ECO takes about three hours.
-- The detours west of tile 0 have no fix yet. The strip needs room at the first global-route pass.
-  The next step, judged at global route, is fewer nets down it, for example tile 0's
-  ``tile_data`` registers placed nearer their fan-out above the tile.
-- The path from ``rst_n`` to ``eg_tvalid`` has only its placement figure (391.1 ps against
-  500 ps); the bench's gate simulation of the top's final netlist has not run.
+- Run top-r17 was in its detailed route when this record was written. Whether the ECO's
+  global route of every net takes the five ``tile_data`` nets straight again is not known.
+  Its two ECO rounds, finishing, the top's sign-off run, flat timing and the project checks
+  are still to run. At this machine's pace the routing stage and each ECO round take about
+  two and a half hours each on 14 threads.
+- ``repair_design`` in the ECO rebuilds a net from its placement estimate, so it does not
+  mend a miss that comes from the route alone. The routing stage's repair on global-route
+  parasitics is the one that can.
+- The path from ``rst_n`` to ``eg_tvalid`` has its extracted figure from run top-r16 only;
+  the bench's gate simulation of the top's final netlist has not run.
