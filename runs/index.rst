@@ -741,12 +741,12 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r17
      - 266efb4
      - top
-     - the tile row 16 um from the core's west edge (tile 0 5.6 um further east) and the scan enable repaired at global route, from the floorplan on run top-r15's synthesis, 14 threads: placement WNS -18.5 ps, ``rst_n`` to ``eg_tvalid`` 365.6 ps; tree setup +9.9 ps, hold +4.2 ps at FF; global route 23 extra passes (top-r15: 48), longest net 364 um; after the repair at global route setup -59.3 ps at SS (TNS -190.2 ps), hold +8.0 ps at FF, five tile 0 ``tile_data`` pins at up to 1,859 ps of slew after the incremental global route; in its detailed route when this row was written
-     - -59.3 (global route)
-     - -190.2
-     - +8.0 (FF, global route)
+     - the tile row 16 um from the core's west edge (tile 0 5.6 um further east) and the scan enable repaired at global route, from the floorplan on run top-r15's synthesis, 14 threads: placement WNS -18.5 ps, ``rst_n`` to ``eg_tvalid`` 365.6 ps; tree setup +9.9 ps, hold +4.2 ps at FF; global route 23 extra passes (top-r15: 48), longest net 364 um; after the repair at global route setup -59.3 ps at SS (TNS -190.2 ps), hold +8.0 ps at FF, five tile 0 ``tile_data`` pins at up to 1,859 ps of slew after the incremental global route; detailed route 0 router violations in 7,740 s, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -3.1 ps at FF and -6.1 ps at SS, the five pins at up to 1,722 ps of slew; timing ECO not finished when this row was written
+     - -3.7 (extracted)
+     - -7.2
+     - -6.1 (SS, extracted)
      - 0
-     -
+     - 0
      - 48,161 at global route
      - 6,538
 

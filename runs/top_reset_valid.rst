@@ -288,10 +288,17 @@ tile 0's stage G at 1,019 to 1,859 ps of slew. Those nets were routed again incr
 round the new cells in the strip. The detailed route was started on that database, since
 the timing ECO routes every net globally again.
 
+The detailed route ended with 0 router violations after 7,740 s on 14 threads (17,130
+markers after the first pass, 2,715 after the second), with 700,986 um of wire against run
+top-r15's 747,199 um. Extracted before the timing ECO, setup is -3.7 ps at SS (TNS -7.2 ps)
+and hold -6.1 ps at SS and -3.1 ps at FF (run top-r15: +11.0 ps and -18.1 ps at FF). The same
+five ``tile_data`` data pins are at 911 to 1,722 ps of slew, and about a dozen repair buffers
+at 340 to 414 ps.
+
 Still open
 ----------
 
-- Run top-r17 was in its detailed route when this record was written. Whether the ECO's
+- Run top-r17 was in its timing ECO's first round when this record was written. Whether the ECO's
   global route of every net takes the five ``tile_data`` nets straight again is not known.
   Its two ECO rounds, finishing, the top's sign-off run, flat timing and the project checks
   are still to run. At this machine's pace the routing stage and each ECO round take about

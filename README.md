@@ -23,8 +23,9 @@ nets, brought setup to -18.2 ps, but the scan enable west of tile 0 was already 
 the tile at the routing stage (1.57 ns of slew), which no repair saw, since case analysis
 holds the enable in `func`. Run top-r17 starts the tile row 16 um from the west edge, so that
 the strip west of tile 0 has room for the nets that cross it, and repairs the scan enable's
-nets at global route. It was in its detailed route at this commit, with setup at -59.3 ps
-at SS at global route on five of tile 0's sample nets
+nets at global route. It is routed with 0 router violations (setup -3.7 ps and hold -6.1 ps
+at SS, extracted, before its timing ECO), but five of tile 0's sample nets are still
+at up to 1.7 ns of slew, and its ECO had not finished at this commit
 (`runs/top_reset_valid.rst`). Run top-r14, the last top that passed its
 sign-off run (SIGNOFF PASS xeng_top, 31 passed, with flat timing and every project check),
 has the RTL and constraints from before P16 and P17, so its figures in the table below no
@@ -55,7 +56,7 @@ and top-r15.
 | P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met; scan shift not run on runs top-r15 to top-r17 |
 | Tile sign-off on the new top RTL, SRAM checks derated | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed (setup +19.3 ps at SS, hold +4.9 ps at FF at a bank macro input with a 55 ps requirement) | `signoff run signoff/xeng_tile.toml` on run tile-r10 (commit 17751da), working build | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; coverage 100% of lines and 99.7% of branches; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit 2df5b1f | met |
-| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r17 was in its detailed route at this commit; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
+| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r17 was in its timing ECO at this commit; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
 | Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | not run on runs top-r15 to top-r17; on tile-r9 and top-r14, without the SRAM check derate: setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, clk skew 72.2 ps, insertion 482.4 ps | `make flat-timing LEVEL=xeng_top` | open |
 | Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | not run on runs top-r15 to top-r17; all passed on run top-r14 (SLVT 0.43% over the hierarchy, 68 slice gates on 68 enable flops, fold 5 cycles) | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency` | open |
 
