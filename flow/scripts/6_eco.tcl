@@ -111,11 +111,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Snapshot the routing stage's global routes, with each net's pins
+# Snapshot each net's pins and the routing stage's global routes
+set net_pins [dict create]
 set routing_guides [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set pins [net_pin_list $net]
+  dict set net_pins [$net getName] $pins
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -155,142 +157,6 @@ proc repair_port_paths {mode} {
 }
 set delay_index 0
 
-
-# Long nets that the repair made or changed
-# The placement estimate cannot see how a net will be routed: in run top-e4, two nets that the slew repair
-# gave to stage G registers on the west edge ran 176 and 179 um almost all on M2 and M3, and one whose load
-# it replaced took 282 um of wire for 99 um between its pins, to 339 to 363 ps of slew where the estimate
-# read 84 to 214 ps. On each net with a new cell as driver or load, the loads farther than the level's
-# length from the driver get a buffer of their own halfway between, or beside the block that covers that
-# point, until every such net is within it. It runs on legal positions, since the slew repair puts buffers
-# over the tiles: legalizing carried the load of that net 47 um on to the west strip. Clock nets and nets
-# with a port are left alone.
-# Whether a box blocks both L-shaped wires between two points
-proc l_blocked {box ax ay bx by} {
-  lassign $box x0 y0 x1 y1
-  set blocked 1
-  foreach corner [list [list $bx $ay] [list $ax $by]] {
-    lassign $corner cx cy
-    if {![segment_crosses $box $ax $ay $cx $cy] && ![segment_crosses $box $cx $cy $bx $by]} {
-      set blocked 0
-    }
-  }
-  return $blocked
-}
-
-# Whether an upright or level segment passes through a box's inside
-proc segment_crosses {box ax ay bx by} {
-  lassign $box x0 y0 x1 y1
-  if {$ay == $by} {
-    return [expr {$ay > $y0 && $ay < $y1 && min($ax, $bx) < $x1 && max($ax, $bx) > $x0}]
-  }
-  return [expr {$ax > $x0 && $ax < $x1 && min($ay, $by) < $y1 && max($ay, $by) > $y0}]
-}
-
-proc split_long_nets {before} {
-  global eco_split_length eco_split_buffer
-  set block [ord::get_db_block]
-  set limit [expr {round($eco_split_length * [$block getDbUnitsPerMicron])}]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  # Outlines of the tiles and SRAMs, with the halo that placement keeps
-  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set added 0
-  for {set round 0} {$round < 4 && [dict size $nets]} {incr round} {
-    set next {}
-    foreach name [dict keys $nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-      set driver ""
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set far {}
-      set far_x 0
-      set far_y 0
-      foreach load $loads {
-        set inst [$load getInst]
-        if {[[$inst getMaster] isBlock]} {
-          set box [$load getBBox]
-          set x [$box xCenter]
-          set y [$box yCenter]
-        } else {
-          lassign [$inst getLocation] x y
-        }
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-          lappend far "[$inst getName]/[[$load getMTerm] getName]"
-          incr far_x $x
-          incr far_y $y
-        }
-      }
-      if {![llength $far]} continue
-      set count [llength $far]
-      # Halfway, or where a block covers that, the point beside the block's edge that the two wires can reach
-      # most directly around it
-      set load_x [expr {$far_x / $count}]
-      set load_y [expr {$far_y / $count}]
-      set x [expr {($driver_x + $load_x) / 2}]
-      set y [expr {($driver_y + $load_y) / 2}]
-      foreach box $blocks {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-          set best {}
-          foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
-            lassign $point px py
-            set cost [expr {abs($px - $driver_x) + abs($py - $driver_y) + abs($px - $load_x) + abs($py - $load_y)}]
-            if {[l_blocked $box $driver_x $driver_y $px $py] || [l_blocked $box $px $py $load_x $load_y]} {
-              set cost [expr {$cost + 4 * ($x1 - $x0 + $y1 - $y0)}]
-            }
-            if {![llength $best] || $cost < [lindex $best 0]} {
-              set best [list $cost $px $py]
-            }
-          }
-          lassign $best -> x y
-          break
-        }
-      }
-      # A point beside a block can fall where the driver already stands: the net is then left as it is.
-      if {abs($x - $driver_x) + abs($y - $driver_y) < $limit / 4} continue
-      set pins [lmap pin $far {sta::find_pin [string map {\\ {}} $pin]}]
-      insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins \
-        -buffer_name eco_split_buffer -net_name eco_split_net
-      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
-      $buffer setLocation $x $y
-      incr added
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set next [[$iterm getNet] getName] 1
-        }
-      }
-    }
-    set nets $next
-  }
-  puts "6_eco: $added buffers on long nets that the repair made or changed"
-}
 
 # Size down the routing stage's long-wire repeaters
 # The slew repair at global route names its buffers wire. In run top-r10 it put 505 BUFx12f and BUFx16f on the
@@ -373,6 +239,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $test_ports]
 legalize_changed $before
 split_long_nets $before
+if {$eco_reroute eq "changed"} {
+  mend_route_slew_misses $before $net_pins
+}
 repair_clock_leaves
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -397,81 +266,92 @@ check_placement -verbose
 global_connect
 puts "6_eco: $changed cells added or changed"
 
-# Finish the global routes of the changed nets
-global_route -end_incremental
+# Route the changed nets, or every signal net
+# The level's eco_reroute chooses. With "changed", the nets that the round changed lose their wires and the
+# incremental global route lays them; every other wire stays, and a pin without an access point is met by
+# the router's retry below. With "all", every signal net is routed again from a new global route.
+if {$eco_reroute eq "changed"} {
+  set rerouted [take_off_changed_wires $before $net_pins]
+  puts "6_eco: wires taken off $rerouted changed nets"
+  global_route -end_incremental
+} elseif {$eco_reroute eq "all"} {
+  global_route -end_incremental
 
-# Route every signal net again, on the global routes
-# A detailed route of only the changed nets stopped twice on DRT-1231 at scan inputs that no change had
-# touched (runs top-e1 and top-r4), each time after 40 minutes or more. With every wire taken off, the router
-# starts from the guides as in the routing stage.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "6_eco: wires taken off $rerouted nets"
-
-# Route every signal net globally again, as the routing stage does
-# In run top-r11, with the long-wire repeaters and clock leaves sized down, the router kept spacing markers
-# through four rounds among the dump-data nets that leave tile 3's east side just above its south-east corner,
-# on the routing stage's guides with those of the changed nets added incrementally; the routing stage's own
-# route of the same corner, on guides that its global route made for every net at once, had none.
-pin_access
-global_route -congestion_report_file $build_dir/6_eco.congestion.rpt -verbose
-puts "6_eco: every signal net routed globally again"
-
-# Give back the routing stage's global route to each untouched net that the new one sends far round
-# The west strip between the die edge and tile 0 is full at the first pass, and which nets leave it depends on
-# the whole die's overflow. In run top-r15 this route sent 20 sample fan-out nets to tile 0's stage-G
-# registers about 500 um round by the channel between tiles 0 and 1, where the routing stage had given them 72
-# to 209 um, and setup read -252.9 ps at SS after the round. No other net grew by more than 78 um. A net whose
-# pins, cells and places are as they were takes its old guides back when the new ones are longer by more than
-# the level's detour length.
-set dbu [$block getDbUnitsPerMicron]
-set restored 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $routing_guides $name]} continue
-  lassign [dict get $routing_guides $name] pins guides
-  if {![llength $guides]} continue
-  if {$pins ne [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]} continue
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne
-        [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      set moved 1
-      break
+  # Route every signal net again, on the global routes
+  # A detailed route of only the changed nets stopped twice on DRT-1231 at scan inputs that no change had
+  # touched (runs top-e1 and top-r4), each time after 40 minutes or more. With every wire taken off, the router
+  # starts from the guides as in the routing stage.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  if {$moved} continue
-  set old_length 0
-  foreach guide $guides {
-    lassign $guide -> -> x0 y0 x1 y1
-    incr old_length [expr {max($x1 - $x0, $y1 - $y0)}]
+  puts "6_eco: wires taken off $rerouted nets"
+
+  # Route every signal net globally again, as the routing stage does
+  # In run top-r11, with the long-wire repeaters and clock leaves sized down, the router kept spacing markers
+  # through four rounds among the dump-data nets that leave tile 3's east side just above its south-east corner,
+  # on the routing stage's guides with those of the changed nets added incrementally; the routing stage's own
+  # route of the same corner, on guides that its global route made for every net at once, had none.
+  pin_access
+  global_route -congestion_report_file $build_dir/6_eco.congestion.rpt -verbose
+  puts "6_eco: every signal net routed globally again"
+
+  # Give back the routing stage's global route to each untouched net that the new one sends far round
+  # The west strip between the die edge and tile 0 is full at the first pass, and which nets leave it depends on
+  # the whole die's overflow. In run top-r15 this route sent 20 sample fan-out nets to tile 0's stage-G
+  # registers about 500 um round by the channel between tiles 0 and 1, where the routing stage had given them 72
+  # to 209 um, and setup read -252.9 ps at SS after the round. No other net grew by more than 78 um. A net whose
+  # pins, cells and places are as they were takes its old guides back when the new ones are longer by more than
+  # the level's detour length.
+  set dbu [$block getDbUnitsPerMicron]
+  set restored 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $routing_guides $name]} continue
+    lassign [dict get $routing_guides $name] pins guides
+    if {![llength $guides]} continue
+    if {$pins ne [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]} continue
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne
+          [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        set moved 1
+        break
+      }
+    }
+    if {$moved} continue
+    set old_length 0
+    foreach guide $guides {
+      lassign $guide -> -> x0 y0 x1 y1
+      incr old_length [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+    set new_length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr new_length [expr {max([$box dx], [$box dy])}]
+    }
+    if {$new_length - $old_length <= $eco_detour_length * $dbu} continue
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $copy setIsConnectedToTerm $to_term
+      $copy setIsJumper $jumper
+    }
+    puts [format "6_eco: %s keeps the routing stage's guides, %.1f um against %.1f" $name \
+      [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}]]
+    incr restored
   }
-  set new_length 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    incr new_length [expr {max([$box dx], [$box dy])}]
-  }
-  if {$new_length - $old_length <= $eco_detour_length * $dbu} continue
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $copy setIsConnectedToTerm $to_term
-    $copy setIsJumper $jumper
-  }
-  puts [format "6_eco: %s keeps the routing stage's guides, %.1f um against %.1f" $name \
-    [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}]]
-  incr restored
+  puts "6_eco: $restored nets keep the routing stage's global routes"
+} else {
+  error "6_eco: eco_reroute is $eco_reroute, not changed or all"
 }
-puts "6_eco: $restored nets keep the routing stage's global routes"
 
 route_clean 6_eco
 

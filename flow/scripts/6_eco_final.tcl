@@ -61,6 +61,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  dict set net_pins [$net getName] [net_pin_list $net]
+}
 
 # Registers that capture below the setup margin and have room on their other paths: {register clock_pin}
 proc early_captures {setup_margin hold_room launch_room} {
@@ -105,6 +110,9 @@ foreach capture [early_captures $eco_setup_margin [expr {$eco_hold_margin + 25}]
 # Repair slew, setup and hold at the ECO's margins
 # Buffers are not removed, so that the ECO's hold buffers and delay cells stay.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+if {$eco_reroute eq "changed"} {
+  mend_route_slew_misses $before $net_pins
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 report_round repaired "after the repair, extracted and estimated parasitics"
@@ -115,22 +123,27 @@ check_placement -verbose
 global_connect
 puts "6_eco_final: $changed cells added or changed"
 
-# Route every signal net again, on the global routes, as the first round does
-# Routing only the changed nets, the router of run top-r10 read 650 spacing markers on M1 and M2, each on a
-# clock tree's root net (the nets that carry the tree builder's non-default rule) against the power rails or
-# the gates' own pins, which the first round's router, routing every net, had left with none. The same 650
-# stayed through twenty passes, and again after the wires of 37,296 nets around them were taken off.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Route the changed nets, or every signal net, as the first round does
+if {$eco_reroute eq "changed"} {
+  set rerouted [take_off_changed_wires $before $net_pins]
+  puts "6_eco_final: wires taken off $rerouted changed nets"
+} elseif {$eco_reroute eq "all"} {
+  # Routing only the changed nets, the router of run top-r10 read 650 spacing markers on M1 and M2, each on a
+  # clock tree's root net (the nets that carry the tree builder's non-default rule) against the power rails or
+  # the gates' own pins, which the first round's router, routing every net, had left with none. The same 650
+  # stayed through twenty passes, and again after the wires of 37,296 nets around them were taken off.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  puts "6_eco_final: wires taken off $rerouted nets"
+} else {
+  error "6_eco_final: eco_reroute is $eco_reroute, not changed or all"
 }
-puts "6_eco_final: wires taken off $rerouted nets"
-
-# Route
 global_route -end_incremental
 route_clean 6_eco_final
 

@@ -180,3 +180,281 @@ proc route_clean {stage} {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# A net's pins, as a sorted list of {instance pin}
+proc net_pin_list {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# Take the wires off the nets that an ECO changed
+# A net is changed when its pins differ from the snapshot, or when one of its cells is new, moved or has a new
+# master; blocks' pins count as unchanged. Nets under a non-default rule (the clock tree's root nets) are taken
+# too, so that the router lays them and their neighbours in one pass. Returns the number of nets.
+proc take_off_changed_wires {before net_pins} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set changed [expr {[$net getNonDefaultRule] ne "NULL"}]
+    set name [$net getName]
+    if {!$changed && (![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pin_list $net])} {
+      set changed 1
+    }
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne
+            [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Give nets to the incremental global route again
+# The incremental global route lays only nets whose pins changed in its session; taking a load off and putting
+# it back marks a net so. Nets without a load are left alone.
+proc mark_for_global_route {names} {
+  set block [ord::get_db_block]
+  set marked 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr marked
+        break
+      }
+    }
+  }
+  return $marked
+}
+
+# Long nets that the repair made or changed
+# The placement estimate cannot see how a net will be routed: in run top-e4, two nets that the slew repair
+# gave to stage G registers on the west edge ran 176 and 179 um almost all on M2 and M3, and one whose load
+# it replaced took 282 um of wire for 99 um between its pins, to 339 to 363 ps of slew where the estimate
+# read 84 to 214 ps. On each net with a new cell as driver or load, the loads farther than the level's
+# length from the driver get a buffer of their own halfway between, or beside the block that covers that
+# point, until every such net is within it. It runs on legal positions, since the slew repair puts buffers
+# over the tiles: legalizing carried the load of that net 47 um on to the west strip. Clock nets and nets
+# with a port are left alone. Nets named in seeds are taken as well, whatever their cells. Returns the nets whose
+# far loads got a buffer.
+# Whether a box blocks both L-shaped wires between two points
+proc l_blocked {box ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  set blocked 1
+  foreach corner [list [list $bx $ay] [list $ax $by]] {
+    lassign $corner cx cy
+    if {![segment_crosses $box $ax $ay $cx $cy] && ![segment_crosses $box $cx $cy $bx $by]} {
+      set blocked 0
+    }
+  }
+  return $blocked
+}
+
+# Whether an upright or level segment passes through a box's inside
+proc segment_crosses {box ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  if {$ay == $by} {
+    return [expr {$ay > $y0 && $ay < $y1 && min($ax, $bx) < $x1 && max($ax, $bx) > $x0}]
+  }
+  return [expr {$ax > $x0 && $ax < $x1 && min($ay, $by) < $y1 && max($ay, $by) > $y0}]
+}
+
+proc split_long_nets {before {seeds {}}} {
+  global eco_split_length eco_split_buffer
+  set block [ord::get_db_block]
+  set limit [expr {round($eco_split_length * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach name $seeds {
+    dict set nets $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  # Outlines of the tiles and SRAMs, with the halo that placement keeps
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set added 0
+  set split {}
+  for {set round 0} {$round < 4 && [dict size $nets]} {incr round} {
+    set next {}
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set far {}
+      set far_x 0
+      set far_y 0
+      foreach load $loads {
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set box [$load getBBox]
+          set x [$box xCenter]
+          set y [$box yCenter]
+        } else {
+          lassign [$inst getLocation] x y
+        }
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+          lappend far "[$inst getName]/[[$load getMTerm] getName]"
+          incr far_x $x
+          incr far_y $y
+        }
+      }
+      if {![llength $far]} continue
+      set count [llength $far]
+      # Halfway, or where a block covers that, the point beside the block's edge that the two wires can reach
+      # most directly around it
+      set load_x [expr {$far_x / $count}]
+      set load_y [expr {$far_y / $count}]
+      set x [expr {($driver_x + $load_x) / 2}]
+      set y [expr {($driver_y + $load_y) / 2}]
+      foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set best {}
+          foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $point px py
+            set cost [expr {abs($px - $driver_x) + abs($py - $driver_y) + abs($px - $load_x) + abs($py - $load_y)}]
+            if {[l_blocked $box $driver_x $driver_y $px $py] || [l_blocked $box $px $py $load_x $load_y]} {
+              set cost [expr {$cost + 4 * ($x1 - $x0 + $y1 - $y0)}]
+            }
+            if {![llength $best] || $cost < [lindex $best 0]} {
+              set best [list $cost $px $py]
+            }
+          }
+          lassign $best -> x y
+          break
+        }
+      }
+      # A point beside a block can fall where the driver already stands: the net is then left as it is.
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $limit / 4} continue
+      set pins [lmap pin $far {sta::find_pin [string map {\\ {}} $pin]}]
+      insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins \
+        -buffer_name eco_split_buffer -net_name eco_split_net
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
+      $buffer setLocation $x $y
+      incr added
+      lappend split $name
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set next [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "eco: $added buffers on long nets that the repair made or changed"
+  return $split
+}
+
+# Nets over the slew limit on their extracted parasitics that are as the snapshot has them
+# A net whose route runs far round crowding misses the limit on its wire alone, and repair_design, which
+# rebuilds a net from its placement estimate, reads it as short and leaves it. Every line of the report that
+# names a violation must name a pin of the block.
+proc route_slew_misses {before net_pins} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names [dict create]
+  set violations 0
+  foreach line [split $text \n] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    incr violations
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "eco: unread slew report line: $line"
+    }
+    set pin [string map {\\ {}} $pin]
+    if {[string first / $pin] < 0} {
+      set port [$block findBTerm $pin]
+      if {$port eq "NULL"} {
+        error "eco: the slew report's pin $pin names no port"
+      }
+      set net [$port getNet]
+    } else {
+      set sta_pin [sta::find_pin $pin]
+      if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        error "eco: the slew report's pin $pin names no pin"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+    }
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pin_list $net]} continue
+    set kept 1
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isBlock]} continue
+      if {![dict exists $before [$cell getName]] || [dict get $before [$cell getName]] ne
+          [list {*}[$cell getLocation] [[$cell getMaster] getName]]} {
+        set kept 0
+        break
+      }
+    }
+    if {$kept} {
+      dict set names $name 1
+    }
+  }
+  puts "eco: $violations pins over the slew limit, on [dict size $names] nets as routed"
+  return [dict keys $names]
+}
+
+# Mend slew misses that come from the route alone
+# Each such net whose far loads lie beyond the split length gets a buffer halfway; the others lose their wires
+# and are laid again by the incremental global route.
+proc mend_route_slew_misses {before net_pins} {
+  set misses [route_slew_misses $before $net_pins]
+  set split [split_long_nets $before $misses]
+  set block [ord::get_db_block]
+  set again {}
+  set buffered 0
+  foreach name $misses {
+    if {$name in $split} {
+      incr buffered
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend again $name
+  }
+  mark_for_global_route $again
+  puts "eco: $buffered of the route's slew misses split, [llength $again] routed globally again"
+}

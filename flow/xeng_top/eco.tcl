@@ -14,7 +14,13 @@ set eco_hold_margin 8
 set eco_split_length 80.0
 set eco_split_buffer BUFx4f_ASAP7_75t_L
 
-# Lengthening of an untouched net's global route beyond which it keeps the routing stage's route
+# Nets that each round routes again: "changed" lays only the nets that the round changed, with the clock
+# tree's root nets, and keeps every other wire; "all" takes every signal wire off and routes the die again from
+# a new global route, which on this top takes as long as the routing stage.
+set eco_reroute changed
+
+# Lengthening of an untouched net's global route beyond which it keeps the routing stage's route, when every
+# net is routed again
 set eco_detour_length 100.0
 
 # Port paths
