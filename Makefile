@@ -131,8 +131,8 @@ CTS_INPUTS := $(BUILD)/4_place.odb $(BACK_END_COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACK_END_COMMON) flow/scripts/6_route.tcl $(LEVEL_ROUTE)
 
 # A level with ECO settings of its own gets a timing ECO on its routed database in two rounds, and finishing
-# starts from the second. The first repairs and routes every net again, the second repairs what those routes
-# changed and routes every net again on its guides; its own margins, if any, are in eco_final.tcl.
+# starts from the second. Each round repairs the extracted database and routes the nets that it changed (or
+# every signal net, as the level's eco.tcl sets); the second round's own margins, if any, are in eco_final.tcl.
 LEVEL_ECO := $(wildcard flow/$(LEVEL)/eco.tcl)
 LEVEL_ECO_FINAL := $(wildcard flow/$(LEVEL)/eco_final.tcl)
 FINISH_SOURCE := $(if $(LEVEL_ECO),6_eco_final,6_route)
