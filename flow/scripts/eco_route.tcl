@@ -111,6 +111,45 @@ proc clear_markers {report reach} {
   return [dict size $nets]
 }
 
+# Routing obstructions at the markers against a supply net
+# A marker between a signal wire and a supply's fixed via stack can stay through every pass and every attempt:
+# in run top-r18 one M3 spacing marker between a sample net and the VSS stack on the west strip's M5 stripe came
+# back at the same place after the 309 nets around it were routed again. An obstruction over the marker, grown
+# by the layer's spacing, keeps the next attempt's signal wires off that spot; the caller removes it after the
+# route, as it does the tiles' bands. Returns the obstructions.
+proc block_supply_markers {report} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set obstructions {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set supply 0
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      }
+    }
+    if {!$supply} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 name]} {
+      error "eco: a marker against a supply net has no box and layer in $report"
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "eco: marker layer $name in $report is not a routing layer"
+    }
+    set grow [expr {[$layer getSpacing] / double($dbu)}]
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+      [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+    puts "eco: obstruction on $name at ($x0, $y0) - ($x1, $y1) against a supply net"
+  }
+  return $obstructions
+}
+
 # Detailed route of a database whose changed nets have global routes, with the tiles' bands in place
 proc route_clean {stage} {
   global build_dir
@@ -133,6 +172,7 @@ proc route_clean {stage} {
         set routed 1
       } else {
         file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.$attempt.rpt
+        lappend tile_bands {*}[block_supply_markers $build_dir/$stage.drc.rpt]
         clear_markers $build_dir/$stage.drc.rpt 3.0
       }
       continue
@@ -175,7 +215,7 @@ proc route_clean {stage} {
     error "$stage: $violations routing violations after the ECO"
   }
 
-  # Take the bands off again, since the routes now keep clear of the tiles
+  # Take the bands and the obstructions at supply markers off again, since the routes now keep clear of them
   foreach obstruction $tile_bands {
     odb::dbObstruction_destroy $obstruction
   }
