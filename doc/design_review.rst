@@ -314,8 +314,9 @@ the change.
        made seven (run top-r12). Then the second round's route moved hold at FF from +8.0 ps
        to -3.3 ps and a tile input driver over the 320 ps slew limit (run top-r13).
      - medium
-     - The first round routes every net globally again before the detailed route; the second
-       round repairs hold to 15 ps and slew and capacitance to 20% under their limits.
+     - Each ECO round routes only the nets that it changed, with the clock tree's root nets,
+       on an incremental global route, and keeps every other wire; the second round repairs
+       hold to 15 ps and slew and capacitance to 20% under their limits.
      - Runs top-r13 (0 router markers in both rounds) and top-r14 (hold +4.8 ps at FF, no
        slew miss); ``signoff`` routing, slack and electrical
    * - P16
@@ -346,12 +347,12 @@ the change.
        SS. The routing stage had routed the same nets directly, but had already sent the scan
        enable of tile 0's stage G round the tile (1.2 ns of slew).
      - high
-     - The strip, a channel's width of 11.7 um, carries the sample port's nets up and tile
-       0's sample nets down, about 390 nets at the first global-route pass against room for
-       about 390. The first round gives an untouched net whose new global route is over 100 um
-       longer its routing stage's route back, and the tile row starts 16 um from the core's
-       west edge, so that the strip has about 45% more tracks. The routing stage repairs
-       the scan enable's nets at global route with its case analysis lifted.
+     - The strip carries the sample port's nets up and tile 0's sample nets down. The tile row
+       starts 16 um from the core's west edge, so that the strip has about 45% more tracks
+       than a channel's width. The routing stage repairs the scan enable's nets at global
+       route with its case analysis lifted. The timing ECO keeps every wire that it does not
+       change, and a net that misses the slew limit only as routed gets a midpoint buffer or
+       a new route.
      - Run top-r16 (the 20 nets restored, setup -18.2 ps at SS after the round, the scan
        enable's slew still 1.57 ns); run top-r17 with the wider strip, in progress
    * - E1

@@ -741,7 +741,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r17
      - 266efb4
      - top
-     - the tile row 16 um from the core's west edge (tile 0 5.6 um further east) and the scan enable repaired at global route, from the floorplan on run top-r15's synthesis, 14 threads: placement WNS -18.5 ps, ``rst_n`` to ``eg_tvalid`` 365.6 ps; tree setup +9.9 ps, hold +4.2 ps at FF; global route 23 extra passes (top-r15: 48), longest net 364 um; after the repair at global route setup -59.3 ps at SS (TNS -190.2 ps), hold +8.0 ps at FF, five tile 0 ``tile_data`` pins at up to 1,859 ps of slew after the incremental global route; detailed route 0 router violations in 7,740 s, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -3.1 ps at FF and -6.1 ps at SS, the five pins at up to 1,722 ps of slew; timing ECO not finished when this row was written
+     - the tile row 16 um from the core's west edge (tile 0 5.6 um further east) and the scan enable repaired at global route, from the floorplan on run top-r15's synthesis, 14 threads: placement WNS -18.5 ps, ``rst_n`` to ``eg_tvalid`` 365.6 ps; tree setup +9.9 ps, hold +4.2 ps at FF; global route 23 extra passes (top-r15: 48), longest net 364 um; after the repair at global route setup -59.3 ps at SS (TNS -190.2 ps), hold +8.0 ps at FF, five tile 0 ``tile_data`` pins at up to 1,859 ps of slew after the incremental global route; detailed route 0 router violations in 7,740 s, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -3.1 ps at FF and -6.1 ps at SS, the five pins at up to 1,722 ps of slew; timing ECO not finished, since the working build was lost, and run top-r18 repeats the run
      - -3.7 (extracted)
      - -7.2
      - -6.1 (SS, extracted)
@@ -749,6 +749,28 @@ Area is the standard-cell area in um2, macros aside.
      - 0
      - 48,161 at global route
      - 6,538
+   * - tile-r11
+     - ee9d1c4
+     - tile
+     - run tile-r10's inputs built again from synthesis in an empty working build, 10 threads (route 582.5 s); whole sign-off: SIGNOFF PASS xeng_tile, 29 passed, record 15 of 15, every figure as run tile-r10's
+     - +19.3 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 2,946
+   * - top-r18
+     - fb1ab6b
+     - top
+     - run top-r17's flow from synthesis on run tile-r11's views, 12 threads, with the timing ECO that routes only the nets it changes: synthesis to tree 9 min, tree setup +9.9 ps and hold +4.2 ps at FF; routing stage 3,215 s, 0 router violations, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -6.1 ps at SS and -3.1 ps at FF, as run top-r17; first ECO round: 1,136 cells added or changed, wires off 1,324 nets, estimated setup +12.8 ps and hold +8.1 ps at FF; its first attempt kept one M3 spacing marker against a VSS via stack through three router attempts, and was stopped and run again with an obstruction at such markers
+     - -3.7 (extracted)
+     - -7.2
+     - -6.1 (SS, extracted)
+     - 0
+     - 0
+     -
+     -
 
 Records
 -------

@@ -295,16 +295,53 @@ and hold -6.1 ps at SS and -3.1 ps at FF (run top-r15: +11.0 ps and -18.1 ps at 
 five ``tile_data`` data pins are at 911 to 1,722 ps of slew, and about a dozen repair buffers
 at 340 to 414 ps.
 
+Changed nets only: runs tile-r11 and top-r18
+--------------------------------------------
+
+The working build of run top-r17 was lost before its timing ECO ended. Runs tile-r11 and
+top-r18 build both levels again from synthesis in an empty working build, the tile on 10
+threads and the top on 12, with the timing ECO changed to route only the nets that a round
+changes, with the clock tree's root nets, on an incremental global route, and to keep every
+other wire. A net that misses the slew limit only as routed gets a buffer at its midpoint
+when a load is over 80 um from its driver, and a new global route otherwise.
+
+Run tile-r11 is run tile-r10 again: its sign-off run passes with the same figures (SIGNOFF
+PASS xeng_tile, 29 passed, setup +19.3 ps at SS, hold +4.9 ps at FF, record 15 of 15). Run
+top-r18's stages up to the routing stage give run top-r17's figures, stage for stage: tree
+setup +9.9 ps and hold +4.2 ps at FF, global route setup -59.3 ps (TNS -190.2 ps), 0 router
+violations and 700,986 um of wire, and extracted before the ECO setup -3.7 ps at SS and hold
+-6.1 ps at SS and -3.1 ps at FF. The routing stage took 3,215 s on 12 threads.
+
+.. list-table:: Run top-r18, first ECO round
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - Sizing down
+     - 94 long-wire repeaters to BUFx6f, 738 clock leaves; setup -4.3 ps at SS, hold -13.8 ps
+       at SS and -4.2 ps at FF
+   * - Port paths and repair
+     - 154 delay cells on port paths; after the repair setup +12.8 ps at SS and hold +8.1 ps
+       at FF on extracted and estimated parasitics; 1,136 cells added or changed
+   * - Route-only slew misses
+     - 4 pins on 4 nets, 2 split with a midpoint buffer and 2 routed globally again
+   * - Detailed route, first attempt
+     - wires off 1,324 nets; 7,062 markers after the first pass, 19 after the fifth, and 1
+       after the twentieth: an M3 spacing marker between ``u_sample_fanout.data_q[14]`` and
+       the VSS via stack of the M5 stripe at x = 12.2 um, y = 337.5 um, in the west strip
+
+The router's next two attempts, each after the wires of the 309 nets within 3 um of the
+marker were taken off, ended with the same marker at the same place. The round was stopped
+in its fourth attempt. From commit fb1ab6b a marker against a supply net gets a routing
+obstruction over it, grown by the layer's spacing, for the next attempt, and the
+obstruction comes off after the route, as the tiles' bands do. The round was run again from
+its start at that commit.
+
 Still open
 ----------
 
-- Run top-r17 was in its timing ECO's first round when this record was written. Whether the ECO's
-  global route of every net takes the five ``tile_data`` nets straight again is not known.
-  Its two ECO rounds, finishing, the top's sign-off run, flat timing and the project checks
-  are still to run. At this machine's pace the routing stage and each ECO round take about
-  two and a half hours each on 14 threads.
-- ``repair_design`` in the ECO rebuilds a net from its placement estimate, so it does not
-  mend a miss that comes from the route alone. The routing stage's repair on global-route
-  parasitics is the one that can.
+- Run top-r18's first ECO round was running again when this record was written. Its second
+  round, if the first leaves a miss, finishing, the top's sign-off run, flat timing and the
+  project checks are still to run.
 - The path from ``rst_n`` to ``eg_tvalid`` has its extracted figure from run top-r16 only;
   the bench's gate simulation of the top's final netlist has not run.

@@ -11,26 +11,17 @@ corner (SS, 0.63 V, 100 C).
 and its channel mouths, the level-2 and level-3 memory pairs below with the fold logic between
 each pair, and the AHB registers at the south edge (run top-r14)](runs/pictures/xeng_top_units.png)
 
-**Status: release 1.2 is the last signed-off release.** The checkout is on its way to
-release 2.0, a new synthesis and layout of the top that recovers area and power in the top's
-own logic and takes in design review findings P11 (in the RTL) to P13, P16 (`eg_tvalid`
-during core reset) and P17 (the SRAMs' setup and hold derate). The tile with the derate,
-run tile-r10, passes its sign-off run in the working build: SIGNOFF PASS xeng_tile, 29
-passed. The top with both changes is not signed off. Run top-r15 routed with 0 router
-violations, but its timing ECO sent 20 of the sample fan-out's nets round tile 0 (-252.9 ps
-of setup at SS). Run top-r16, the same ECO keeping the routing stage's routes for those
-nets, brought setup to -18.2 ps, but the scan enable west of tile 0 was already routed round
-the tile at the routing stage (1.57 ns of slew), which no repair saw, since case analysis
-holds the enable in `func`. Run top-r17 starts the tile row 16 um from the west edge, so that
-the strip west of tile 0 has room for the nets that cross it, and repairs the scan enable's
-nets at global route. It is routed with 0 router violations (setup -3.7 ps and hold -6.1 ps
-at SS, extracted, before its timing ECO), but five of tile 0's sample nets are still
-at up to 1.7 ns of slew, and its ECO had not finished at this commit
-(`runs/top_reset_valid.rst`). Run top-r14, the last top that passed its
-sign-off run (SIGNOFF PASS xeng_top, 31 passed, with flat timing and every project check),
-has the RTL and constraints from before P16 and P17, so its figures in the table below no
-longer stand for the checkout. Release 2.0 from a fresh clone has not been run. The targets
-table further down still gives release 1.2's figures.
+**Status: release 1.2 is the last signed-off release, and the checkout's top is not signed
+off.** The checkout is release 2.0 in progress: a new synthesis and layout of the top that
+recovers area and power in the top's own logic and takes in design review findings P11 (in
+the RTL) to P13, P16 (`eg_tvalid` low during core reset) and P17 (the SRAMs' setup and hold
+checks derated by 10%). The checkout's tile, run tile-r11, passes its sign-off run: SIGNOFF
+PASS xeng_tile, 29 passed. The last finished and signed-off top layout is run top-r14, of
+commit 3798e85, whose RTL and constraints predate P16 and P17. The checkout's top, run
+top-r18 (flow of commit fb1ab6b), is routed with 0 router violations; extracted before its
+timing ECO, setup is -3.7 ps at SS and hold -6.1 ps at SS and -3.1 ps at FF, and its timing
+ECO had not finished at this commit (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
+clone has not been run. The targets table further down gives release 1.2's figures.
 
 ## Release 2.0, in progress
 
@@ -46,19 +37,19 @@ at both levels (P17), so the tile is laid out again. The testbench is the locked
 egress check requires `eg_tvalid` low from the first `clk` edge after `rst_n` falls. The
 specification's sections Top pipeline, Clocks and Modes give the design,
 `runs/top_spin.rst` the runs up to top-r14, and `runs/top_reset_valid.rst` runs tile-r10
-and top-r15.
+to tile-r11 and top-r15 to top-r18.
 
 | Goal | Bound | Measured | Run or check | Status |
 |---|---|---|---|---|
 | Top's own synthesized cells | at most 44,872 (10% under release 1.1's 49,858); `synth_cells` goal 38,100 | 37,043 (commit c5fbc09: 36,973; trial: 37,367) | synthesis of run top-r15, commit 2df5b1f (trial: ceea100) | met in synthesis |
-| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 14.123 mW on the final database, idle ratio 10.25% over the block (run top-r10, before the timing ECO sized its long-wire repeaters and clock leaves down: 15.261 mW) | `make idle-power` on run top-r14 (commit 3798e85) | met on run top-r14, at the second attempt; not measured on runs top-r15 to top-r17 |
-| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +21.4 ps at `eg_tdata[13]`, the top's worst endpoint; no skew buffer on any register; egress outputs +164.7 ps | final database of run top-r14, extracted, at SS | met on run top-r14; not measured on runs top-r15 to top-r17 |
-| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met; scan shift not run on runs top-r15 to top-r17 |
-| Tile sign-off on the new top RTL, SRAM checks derated | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed (setup +19.3 ps at SS, hold +4.9 ps at FF at a bank macro input with a 55 ps requirement) | `signoff run signoff/xeng_tile.toml` on run tile-r10 (commit 17751da), working build | met |
+| Top's own standard-cell power at full load, SS | at most 23.98 mW (10% under release 1.2's 26.647 mW); bound in `make idle-power` 14.5 mW | 14.123 mW on the final database, idle ratio 10.25% over the block (run top-r10, before the timing ECO sized its long-wire repeaters and clock leaves down: 15.261 mW) | `make idle-power` on run top-r14 (commit 3798e85) | met on run top-r14, at the second attempt; not measured on runs top-r15 to top-r18 |
+| P12, egress port paths | setup met at SS, no skew buffer on an `eg_*` port register | +21.4 ps at `eg_tdata[13]`, the top's worst endpoint; no skew buffer on any register; egress outputs +164.7 ps | final database of run top-r14, extracted, at SS | met on run top-r14; not measured on runs top-r15 to top-r18 |
+| P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met; scan shift not run on runs top-r15 to top-r18 |
+| Tile sign-off on the new top RTL, SRAM checks derated | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed (setup +19.3 ps at SS, hold +4.9 ps at FF at a bank macro input with a 55 ps requirement) | `signoff run signoff/xeng_tile.toml` on run tile-r11 (commit ee9d1c4, the tile's inputs as at 17751da), working build | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; coverage 100% of lines and 99.7% of branches; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit 2df5b1f | met |
-| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r17 was in its timing ECO at this commit; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
-| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | not run on runs top-r15 to top-r17; on tile-r9 and top-r14, without the SRAM check derate: setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, clk skew 72.2 ps, insertion 482.4 ps | `make flat-timing LEVEL=xeng_top` | open |
-| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | not run on runs top-r15 to top-r17; all passed on run top-r14 (SLVT 0.43% over the hierarchy, 68 slice gates on 68 enable flops, fold 5 cycles) | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency` | open |
+| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r18 was in its timing ECO at this commit; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
+| Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | not run on runs top-r15 to top-r18; on tile-r9 and top-r14, without the SRAM check derate: setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, clk skew 72.2 ps, insertion 482.4 ps | `make flat-timing LEVEL=xeng_top` | open |
+| Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | not run on runs top-r15 to top-r18; all passed on run top-r14 (SLVT 0.43% over the hierarchy, 68 slice gates on 68 enable flops, fold 5 cycles) | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency` | open |
 
 ## Release 1.2
 
@@ -184,10 +175,12 @@ Each level's stages can also be run one at a time (`synth`, `floorplan`, `pdn`, 
 `cts`, `route`, `eco`, `finish`). At the top, `eco` is a timing ECO on the routed database
 in two rounds: the long-wire repeaters and the clock tree's leaf buffers sized down to their
 loads, then repair on extracted parasitics in `func`, with the reset synchronizers' removal
-of `shift`, then every net routed again, globally and in detail, where an untouched net
-keeps its routing stage's global route if the new one is over 100 um longer; and, when the
-rerouted database's extracted parasitics show a miss, a second repair at wider hold, slew
-and capacitance margins, with every net routed again once more. Finishing starts from its
+of `shift`, then a route of the nets that the repair changed and of the clock tree's root
+nets, on an incremental global route, every other wire kept; a net that misses the slew
+limit only as routed gets a buffer at its midpoint when a load is over 80 um away, and is
+routed again otherwise. When the first round's extracted parasitics still show a miss, a
+second round repairs at wider hold, slew and capacitance margins and routes its own changes
+the same way. Finishing starts from its
 result.
 Every stage writes its database to `build/LEVEL/` and is redone only when the
 content of its inputs changes. `make handoff` writes each level's database, GDS, netlist,
