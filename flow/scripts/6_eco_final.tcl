@@ -18,9 +18,8 @@ if {[file exists flow/$level/eco_final.tcl]} {
   source flow/$level/eco_final.tcl
 }
 
-# Parasitics extracted from the ECO's routes at both corners
-# The ECO routes every net again, so each net's wire differs from the one it was repaired on. In run top-e8 the
-# egress path read +18.7 ps before that route and -5.3 ps after it, and one driver rose to 323.6 ps of slew.
+# Parasitics extracted from the first round's routes at both corners
+# The first round's changed nets were repaired on placement estimates, and their routed wires differ from those.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_eco_final.before.spef
@@ -38,8 +37,8 @@ proc report_round {file heading} {
 report_round before "extracted parasitics"
 
 # Keep the first round's routes where they leave no miss
-# This round routes every net again, which moves hold by several ps, so it repairs and routes only when the
-# first round's extracted result misses setup or hold at a corner, or a slew or capacitance limit.
+# This round repairs and routes only when the first round's extracted result misses setup or hold at a corner,
+# or a slew or capacitance limit.
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner {slow fast} {
   foreach side {max min} {
