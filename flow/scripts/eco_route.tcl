@@ -111,20 +111,37 @@ proc clear_markers {report reach} {
   return [dict size $nets]
 }
 
-# Routing obstructions at the markers against a supply net
-# A marker between a signal wire and a supply's fixed via stack can stay through every pass and every attempt:
-# in run top-r18 one M3 spacing marker between a sample net and the VSS stack on the west strip's M5 stripe came
-# back at the same place after the 309 nets around it were routed again. An obstruction over the marker, grown
-# by the layer's spacing, keeps the next attempt's signal wires off that spot; the caller removes it after the
-# route, as it does the tiles' bands. Returns the obstructions.
-proc block_supply_markers {report} {
+# Routing keep-outs of the level, from its eco_keepouts: {layer x0 y0 x1 y1} in um
+# The router reads obstructions when it first loads the design, so a keep-out that a later attempt in the same
+# session adds is not seen; the level's keep-outs are therefore in place before the first detailed route.
+# Returns the obstructions.
+proc add_keepouts {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
+  set obstructions {}
+  foreach keepout [expr {[info exists ::eco_keepouts] ? $::eco_keepouts : {}}] {
+    lassign $keepout name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {[llength $keepout] != 5 || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "eco: keep-out {$keepout} is not a routing layer and a box"
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  puts "eco: [llength $obstructions] routing keep-outs"
+  return $obstructions
+}
+
+# Markers against a supply net, as keep-outs for the level's eco_keepouts
+# A marker between a signal wire and a supply's fixed via stack can stay through every pass and attempt. Each
+# such marker is printed as a keep-out over it, grown by its layer's spacing, for the level's settings.
+proc report_supply_markers {report} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set obstructions {}
   foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
     set supply 0
     foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
@@ -141,13 +158,10 @@ proc block_supply_markers {report} {
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
       error "eco: marker layer $name in $report is not a routing layer"
     }
-    set grow [expr {[$layer getSpacing] / double($dbu)}]
-    lappend obstructions [odb::dbObstruction_create $block $layer \
-      [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
-      [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
-    puts "eco: obstruction on $name at ($x0, $y0) - ($x1, $y1) against a supply net"
+    set grow [expr {[$layer getSpacing] / double([$block getDbUnitsPerMicron])}]
+    puts [format "eco: marker against a supply net, keep-out {%s %.3f %.3f %.3f %.3f}" $name \
+      [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
   }
-  return $obstructions
 }
 
 # Detailed route of a database whose changed nets have global routes, with the tiles' bands in place
@@ -155,6 +169,7 @@ proc route_clean {stage} {
   global build_dir
   set block [ord::get_db_block]
   set tile_bands [add_tile_bands 0.15]
+  lappend tile_bands {*}[add_keepouts]
 
   # Detailed route
   # A pin without an access point (DRT-1231) can stop the router on a net that was not touched: that net's wires
@@ -172,7 +187,7 @@ proc route_clean {stage} {
         set routed 1
       } else {
         file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.$attempt.rpt
-        lappend tile_bands {*}[block_supply_markers $build_dir/$stage.drc.rpt]
+        report_supply_markers $build_dir/$stage.drc.rpt
         clear_markers $build_dir/$stage.drc.rpt 3.0
       }
       continue
@@ -215,7 +230,7 @@ proc route_clean {stage} {
     error "$stage: $violations routing violations after the ECO"
   }
 
-  # Take the bands and the obstructions at supply markers off again, since the routes now keep clear of them
+  # Take the bands and the keep-outs off again, since the routes now keep clear of them
   foreach obstruction $tile_bands {
     odb::dbObstruction_destroy $obstruction
   }

@@ -19,6 +19,12 @@ set eco_split_buffer BUFx4f_ASAP7_75t_L
 # a new global route, which on this top takes as long as the routing stage.
 set eco_reroute changed
 
+# Routing keep-outs, {layer x0 y0 x1 y1} in um, in place for each round's detailed route
+# M3 beside the VSS via stack of the M5 stripe at x = 12.18 um on the rail at y = 337.5 um, in the strip west of
+# tile 0: the router left a spacing marker there between u_sample_fanout.data_q[14] and the stack through
+# every pass and attempt of run top-r18's first round.
+set eco_keepouts {{M3 12.207 337.465 12.258 337.535}}
+
 # Lengthening of an untouched net's global route beyond which it keeps the routing stage's route, when every
 # net is routed again
 set eco_detour_length 100.0
