@@ -330,18 +330,33 @@ violations and 700,986 um of wire, and extracted before the ECO setup -3.7 ps at
        after the twentieth: an M3 spacing marker between ``u_sample_fanout.data_q[14]`` and
        the VSS via stack of the M5 stripe at x = 12.2 um, y = 337.5 um, in the west strip
 
-The router's next two attempts, each after the wires of the 309 nets within 3 um of the
-marker were taken off, ended with the same marker at the same place. The round was stopped
-in its fourth attempt. From commit fb1ab6b a marker against a supply net gets a routing
-obstruction over it, grown by the layer's spacing, for the next attempt, and the
-obstruction comes off after the route, as the tiles' bands do. The round was run again from
-its start at that commit.
+The router's next attempts, each after the wires of the 309 nets within 3 um of the marker
+were taken off, ended with the same marker at the same place, and the round was stopped in
+its fourth. A second run of the round, at commit fb1ab6b, put a routing obstruction over the
+marker after each attempt; its attempts gave the first run's marker counts one for one
+(1,565 and 1,525 after their first passes) and the same marker, since the router reads
+obstructions only when it first loads the design. It was stopped in its third attempt.
+
+The marker's net is untouched by the round: ``u_sample_fanout.data_q[14]`` joins
+``_32615_/Y`` at (14.2, 340.1) um to ``place6455/A`` at (8.4, 336.6) um and to tile 0's
+``tile_data[14]`` register, and no cell within 2 um of the marker is new or moved (read on the
+round's legalized database in a scratch session). The router rips it up among the markers
+of the strip and lays it again beside the stack. The stack's M3 pads (x = 12.135 to
+12.225 um) stand 15 nm from the net's M3 shape at x = 12.240 um.
+
+From commit 8784830 a level lists routing keep-outs in its ECO settings, and each round puts
+them in place with the tiles' bands before its first detailed route and takes them off after
+it. The top has one, over that marker grown by the M3 spacing (M3, 12.207 to 12.258 um by
+337.465 to 337.535 um). The first round was started again from its beginning at that commit.
 
 Still open
 ----------
 
-- Run top-r18's first ECO round was running again when this record was written. Its second
-  round, if the first leaves a miss, finishing, the top's sign-off run, flat timing and the
-  project checks are still to run.
+- Run top-r18's first ECO round was running again, with the keep-out, when this record was
+  written. Its second round, if the first leaves a miss, finishing, the top's sign-off run,
+  flat timing and the project checks are still to run.
+- The keep-out is placed from one run's marker. Another layout can stall at another supply
+  stack; the router then prints that marker as a keep-out line, which the level's settings
+  take before the round is run again.
 - The path from ``rst_n`` to ``eg_tvalid`` has its extracted figure from run top-r16 only;
   the bench's gate simulation of the top's final netlist has not run.

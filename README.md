@@ -18,9 +18,11 @@ the RTL) to P13, P16 (`eg_tvalid` low during core reset) and P17 (the SRAMs' set
 checks derated by 10%). The checkout's tile, run tile-r11, passes its sign-off run: SIGNOFF
 PASS xeng_tile, 29 passed. The last finished and signed-off top layout is run top-r14, of
 commit 3798e85, whose RTL and constraints predate P16 and P17. The checkout's top, run
-top-r18 (flow of commit fb1ab6b), is routed with 0 router violations; extracted before its
-timing ECO, setup is -3.7 ps at SS and hold -6.1 ps at SS and -3.1 ps at FF, and its timing
-ECO had not finished at this commit (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
+top-r18 (commit 8784830), is routed with 0 router violations; extracted before its timing
+ECO, setup is -3.7 ps at SS and hold -6.1 ps at SS and -3.1 ps at FF. Its timing ECO's first
+round, after its repair setup +12.8 ps at SS and hold +8.1 ps at FF on estimates, twice
+ended its route with one spacing marker against a supply via stack, and was running again
+with a routing keep-out there at this commit (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
 clone has not been run. The targets table further down gives release 1.2's figures.
 
 ## Release 2.0, in progress
