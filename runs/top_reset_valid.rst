@@ -340,8 +340,8 @@ obstructions only when it first loads the design. It was stopped in its third at
 The marker's net is untouched by the round: ``u_sample_fanout.data_q[14]`` joins
 ``_32615_/Y`` at (14.2, 340.1) um to ``place6455/A`` at (8.4, 336.6) um and to tile 0's
 ``tile_data[14]`` register, and no cell within 2 um of the marker is new or moved (read on the
-round's legalized database in a scratch session). The router rips it up among the markers
-of the strip and lays it again beside the stack. The stack's M3 pads (x = 12.135 to
+round's legalized database in a scratch session). Since the routing stage left no marker, the router
+must have taken it up among the strip's markers and laid it again beside the stack. The stack's M3 pads (x = 12.135 to
 12.225 um) stand 15 nm from the net's M3 shape at x = 12.240 um.
 
 From commit 8784830 a level lists routing keep-outs in its ECO settings, and each round puts
