@@ -348,6 +348,12 @@ From commit 8784830 a level lists routing keep-outs in its ECO settings, and eac
 them in place with the tiles' bands before its first detailed route and takes them off after
 it. The top has one, over that marker grown by the M3 spacing (M3, 12.207 to 12.258 um by
 337.465 to 337.535 um). The first round was started again from its beginning at that commit.
+Its first attempt (7,058 markers after the first pass, 19 from the fifth to the sixteenth)
+ended with 9 markers and none at the keep-out: a short on M2 and spacing, end-of-line and
+cut-spacing markers on M6, V4 and V6 among ``net9088``, ``net12955``, ``net13055``, the
+stage-0 valid register's net of the sample fan-out and the tile bands, at x = 18.1 to 22.2 um
+and y = 335.0 um, just east of tile 0's west edge. The wires of the 43 nets within 3 um were
+taken off for the second attempt.
 
 Still open
 ----------

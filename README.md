@@ -21,8 +21,9 @@ commit 3798e85, whose RTL and constraints predate P16 and P17. The checkout's to
 top-r18 (commit 8784830), is routed with 0 router violations; extracted before its timing
 ECO, setup is -3.7 ps at SS and hold -6.1 ps at SS and -3.1 ps at FF. Its timing ECO's first
 round, after its repair setup +12.8 ps at SS and hold +8.1 ps at FF on estimates, twice
-ended its route with one spacing marker against a supply via stack, and was running again
-with a routing keep-out there at this commit (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
+ended its route with one spacing marker against a supply via stack, and was in its second
+router attempt with a routing keep-out there at this commit (the first ended with 9 markers
+elsewhere) (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
 clone has not been run. The targets table further down gives release 1.2's figures.
 
 ## Release 2.0, in progress
