@@ -763,7 +763,7 @@ Area is the standard-cell area in um2, macros aside.
    * - top-r18
      - 8784830
      - top
-     - run top-r17's flow from synthesis on run tile-r11's views, 12 threads, with the timing ECO that routes only the nets it changes: synthesis to tree 9 min, tree setup +9.9 ps and hold +4.2 ps at FF; routing stage 3,215 s, 0 router violations, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -6.1 ps at SS and -3.1 ps at FF, as run top-r17; first ECO round: 1,136 cells added or changed, wires off 1,324 nets, estimated setup +12.8 ps and hold +8.1 ps at FF; the round kept one M3 spacing marker against a VSS via stack in the west strip through every router attempt, with and without an obstruction added between attempts, and was stopped twice; at commit 8784830 it runs again with a routing keep-out over that marker from the start
+     - run top-r17's flow from synthesis on run tile-r11's views, 12 threads, with the timing ECO that routes only the nets it changes: synthesis to tree 9 min, tree setup +9.9 ps and hold +4.2 ps at FF; routing stage 3,215 s, 0 router violations, 700,986 um of wire; extracted before the timing ECO setup -3.7 ps at SS (TNS -7.2 ps), hold -6.1 ps at SS and -3.1 ps at FF, as run top-r17; first ECO round: 1,136 cells added or changed, wires off 1,324 nets, estimated setup +12.8 ps and hold +8.1 ps at FF; the round kept one M3 spacing marker against a VSS via stack in the west strip through every router attempt, with and without an obstruction added between attempts, and was stopped twice; at commit 8784830, with a routing keep-out over that marker from the start, the round ended two router attempts with the same 9 markers at tile 0's north-west corner (M2 short; M6, V4 and V6 spacing) and was stopped as not converging; not finished, not signed off
      - -3.7 (extracted)
      - -7.2
      - -6.1 (SS, extracted)

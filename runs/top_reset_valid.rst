@@ -352,17 +352,26 @@ Its first attempt (7,058 markers after the first pass, 19 from the fifth to the 
 ended with 9 markers and none at the keep-out: a short on M2 and spacing, end-of-line and
 cut-spacing markers on M6, V4 and V6 among ``net9088``, ``net12955``, ``net13055``, the
 stage-0 valid register's net of the sample fan-out and the tile bands, at x = 18.1 to 22.2 um
-and y = 335.0 um, just east of tile 0's west edge. The wires of the 43 nets within 3 um were
-taken off for the second attempt.
+and y = 335.0 um, at tile 0's north-west corner, where the tile band on M6 runs along the
+tile's north edge. The wires of the 43 nets within 3 um were taken off for the second
+attempt, which ended with the same 9 markers, the same nets and the same boxes. The round was
+stopped there as not converging. Neither attempt's markers touched the keep-out.
 
 Still open
 ----------
 
-- Run top-r18's first ECO round was running again, with the keep-out, when this record was
-  written. Its second round, if the first leaves a miss, finishing, the top's sign-off run,
-  flat timing and the project checks are still to run.
-- The keep-out is placed from one run's marker. Another layout can stall at another supply
-  stack; the router then prints that marker as a keep-out line, which the level's settings
-  take before the round is run again.
+- Run top-r18's first ECO round does not route clean. Without the keep-out its route stalls
+  at one M3 marker against the VSS stack in the west strip; with it, at 9 markers at tile 0's
+  north-west corner. Both places lie where the west strip's nets turn over or round tile 0,
+  and in both the markers outlived every attempt of the retry that takes the wires off the
+  nets within 3 um. The routing stage on the same placement routed clean in 3,215 s, and
+  run top-r16's ECO, which routed every signal net again, ended with 0 router violations on
+  run top-r15's layout (9,348 s). Which of the round's 1,324 rerouted nets and 1,136 changed
+  cells crowd those two places has not been read.
+- The round's second part, finishing, the top's sign-off run, flat timing over the
+  hierarchy and every project check on the top's final netlist have not run on run
+  top-r18, so the SRAMs' derated setup and hold checks at the top, the slew limit at tile
+  0's sample nets and the ``rst_n`` to ``eg_tvalid`` path in the layout are not measured on
+  it. The tile meets the derated checks in runs tile-r10 and tile-r11.
 - The path from ``rst_n`` to ``eg_tvalid`` has its extracted figure from run top-r16 only;
   the bench's gate simulation of the top's final netlist has not run.

@@ -19,11 +19,13 @@ checks derated by 10%). The checkout's tile, run tile-r11, passes its sign-off r
 PASS xeng_tile, 29 passed. The last finished and signed-off top layout is run top-r14, of
 commit 3798e85, whose RTL and constraints predate P16 and P17. The checkout's top, run
 top-r18 (commit 8784830), is routed with 0 router violations; extracted before its timing
-ECO, setup is -3.7 ps at SS and hold -6.1 ps at SS and -3.1 ps at FF. Its timing ECO's first
-round, after its repair setup +12.8 ps at SS and hold +8.1 ps at FF on estimates, twice
-ended its route with one spacing marker against a supply via stack, and was in its second
-router attempt with a routing keep-out there at this commit (the first ended with 9 markers
-elsewhere) (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
+ECO, setup is -3.7 ps at SS (TNS -7.2 ps) and hold -6.1 ps at SS and -3.1 ps at FF. Its
+timing ECO's first round (after its repair setup +12.8 ps at SS and hold +8.1 ps at FF on
+estimates, 1,136 cells added or changed) does not route clean: its router attempts end with
+one spacing marker against a VSS via stack west of tile 0, and with a routing keep-out there,
+with 9 markers at tile 0's north-west corner. The layout is therefore not finished, and the
+top's sign-off run, flat timing with the SRAM check derate and the project checks on its
+final netlist have not run (`runs/top_reset_valid.rst`). Release 2.0 from a fresh
 clone has not been run. The targets table further down gives release 1.2's figures.
 
 ## Release 2.0, in progress
@@ -50,7 +52,7 @@ to tile-r11 and top-r15 to top-r18.
 | P13, chain lengths | 452 to 552 flops for every core chain | 12 chains of 519 or 520; scan shift through 29 of 29 chains on the routed netlists | `make check-chains LEVEL=xeng_top` on run top-p13; `make scan-shift` on run top-r14 | met; scan shift not run on runs top-r15 to top-r18 |
 | Tile sign-off on the new top RTL, SRAM checks derated | SIGNOFF PASS | SIGNOFF PASS xeng_tile, 29 passed (setup +19.3 ps at SS, hold +4.9 ps at FF at a bank macro input with a 55 ps requirement) | `signoff run signoff/xeng_tile.toml` on run tile-r11 (commit ee9d1c4, the tile's inputs as at 17751da), working build | met |
 | Top's function checks | lock, design, bench, coverage, mutants | all pass; coverage 100% of lines and 99.7% of branches; mutants 28 of 30 and 18 of 20 | `signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants` at commit 2df5b1f | met |
-| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r18 was in its timing ECO at this commit; run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
+| Top sign-off | SIGNOFF PASS | not run on the checkout's top, whose run top-r18's timing ECO does not route clean (router markers at tile 0's north-west corner); run top-r14, with the RTL and constraints from before P16 and P17: SIGNOFF PASS xeng_top, 31 passed (setup +22.3 ps, hold +4.8 ps), figures recorded in `runs/signoff.csv` | `signoff run signoff/xeng_top.toml --record` on run top-r14, working build | open |
 | Flat timing over the hierarchy | every slack >= 0; clk skew 100 ps, insertion 595 ps | not run on runs top-r15 to top-r18; on tile-r9 and top-r14, without the SRAM check derate: setup +22.1 ps at SS in `func`, hold +4.8 ps at FF, clk skew 72.2 ps, insertion 482.4 ps | `make flat-timing LEVEL=xeng_top` | open |
 | Project checks on the final top | floorplan, SLVT share, withdrawn macro, hand-off views, four-state reset, latency | not run on runs top-r15 to top-r18; all passed on run top-r14 (SLVT 0.43% over the hierarchy, 68 slice gates on 68 enable flops, fold 5 cycles) | `make check-floorplan`, `check-vt`, `check-withdrawn`, `handoff-views`, `reset-x` on the final netlist, `latency` | open |
 
